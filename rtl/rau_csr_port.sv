@@ -1,0 +1,108 @@
+// Register port on reg_clk: turns each request/acknowledge transfer into a held level for the core domain.
+module rau_csr_port (
+  input  logic        clk,
+  input  logic        rst,
+
+  // REGISTER PORT PINS
+  input  logic        csr_req,
+  input  logic        csr_write,
+  input  logic [7:0]  csr_addr,
+  input  logic [31:0] csr_wdata,
+  output logic        csr_ack,
+  output logic [31:0] csr_rdata,
+
+  // TO AND FROM THE CORE DOMAIN
+  output logic        req_level,
+  output logic        hold_write,
+  output logic [7:0]  hold_addr,
+  output logic [31:0] hold_wdata,
+  input  logic        ack_level,
+  input  logic [31:0] core_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_ACK,
+    WAIT_DONE
+  } state_t;
+
+  state_t      state;
+  logic        req_pin;
+  logic        write_pin;
+  logic [7:0]  addr_pin;
+  logic [31:0] wdata_pin;
+  logic        ack_sync;
+
+  // PIN FLOPS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_pin <= 1'b0;
+    end else begin
+      req_pin <= csr_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_pin <= csr_write;
+    addr_pin  <= csr_addr;
+    wdata_pin <= csr_wdata;
+  end
+
+  rau_sync #(.WIDTH(1)) u_ack_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .async_in (ack_level),
+    .sync_out (ack_sync)
+  );
+
+  // HANDSHAKE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state     <= IDLE;
+      req_level <= 1'b0;
+      csr_ack   <= 1'b0;
+    end else begin
+      csr_ack <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (req_pin && !ack_sync) begin
+            req_level <= 1'b1;
+            state     <= WAIT_ACK;
+          end
+        end
+        WAIT_ACK: begin
+          if (ack_sync) begin
+            req_level <= 1'b0;
+            csr_ack   <= 1'b1;
+            state     <= WAIT_DONE;
+          end
+        end
+        default: begin
+          if (!ack_sync && !req_pin && !csr_ack) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The held request is deliberately left out of reset, so that a register reset in mid-transfer can never present the
+  // core domain with a changing address or data while its synchroniser still sees the request.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && req_pin && !ack_sync) begin
+      hold_write <= write_pin;
+      hold_addr  <= addr_pin;
+      hold_wdata <= wdata_pin;
+    end
+  end
+
+  // Read data is stable in the core domain while the acknowledge level is high.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      csr_rdata <= '0;
+    end else if (state == WAIT_ACK && ack_sync) begin
+      csr_rdata <= core_rdata;
+    end
+  end
+
+endmodule
