@@ -12,11 +12,13 @@
     "rtl/rau_credit_counter.sv",
     "rtl/rau_free_list.sv",
     "rtl/rau_input.sv",
+    "rtl/rau_window_entry.sv",
     "rtl/rau_window.sv",
     "rtl/rau_depart.sv",
     "rtl/rau_queues.sv",
     "rtl/rau_batcher.sv",
     "rtl/rau_batch_table.sv",
+    "rtl/rau_executor_lane.sv",
     "rtl/rau_executor.sv",
     "rtl/rau_records.sv",
     "rtl/rau_walker.sv",

@@ -136,7 +136,6 @@ module rau
 
   // INPUT TO WINDOW
   logic                  beat_valid;
-  logic [5:0]            beat_warp;
   logic [3:0]            beat_lane_valid;
   logic [3:0][3:0]       beat_opcode;
   logic [3:0][3:0]       beat_dest;
@@ -148,7 +147,7 @@ module rau
   logic [6:0]            win_free_count;
 
   // COMPLETION SLOTS
-  logic                  cmpl_free_valid;
+  logic [4:0]            cmpl_free_count;
   logic [3:0]            cmpl_free_slot;
   logic                  cmpl_alloc;
   logic [5:0]            cmpl_alloc_warp;
@@ -305,10 +304,9 @@ module rau
     .enable               (enable),
     .win_free_count       (win_free_count),
     .rec_free_count       (rec_free_count),
-    .cmpl_free_valid      (cmpl_free_valid),
+    .cmpl_free_count      (cmpl_free_count),
     .cmpl_free_slot       (cmpl_free_slot),
     .beat_valid           (beat_valid),
-    .beat_warp            (beat_warp),
     .beat_lane_valid      (beat_lane_valid),
     .beat_opcode          (beat_opcode),
     .beat_dest            (beat_dest),
@@ -338,7 +336,6 @@ module rau
     .rst             (core_reset),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
-    .beat_warp       (beat_warp),
     .beat_lane_valid (beat_lane_valid),
     .beat_opcode     (beat_opcode),
     .beat_dest       (beat_dest),
@@ -402,7 +399,6 @@ module rau
   // DESTINATION QUEUES
   rau_queues u_queues (
     .clk       (core_clk),
-    .rst       (core_reset),
     .q_wr_en   (q_wr_en),
     .q_wr_row  (q_wr_row),
     .q_wr_data (q_wr_data),
@@ -417,7 +413,6 @@ module rau
     .rst               (core_reset),
     .q_wp              (q_wp),
     .q_rd_data         (q_rd_data),
-    .enable            (enable),
     .sm_id             (sm_id),
     .batch_wait        (batch_wait),
     .credit_load       (credit_load),
@@ -579,7 +574,7 @@ module rau
     .cw_lane              (cw_lane),
     .cw_data              (cw_data),
     .lsu_rsp_ready        (lsu_rsp_ready),
-    .cmpl_free_valid      (cmpl_free_valid),
+    .cmpl_free_count      (cmpl_free_count),
     .cmpl_free_slot       (cmpl_free_slot),
     .lsu_rsp_valid        (lsu_rsp_valid),
     .lsu_rsp_warp         (lsu_rsp_warp),
