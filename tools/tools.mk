@@ -1,0 +1,18 @@
+# Tool commands. The rest of the build names only these variables.
+
+THREADS := 4
+
+# Synthesis: gatesyn
+synthesize = gatesyn tools/synth.tcl $(1) $(TOP) $(2) $(3) > $(1)/synth.log 2>&1
+
+# Layout: laypnr runs the flow's Tcl scripts, which keep to OpenROAD's commands
+layout = BUILD=$(1) laypnr -exit -threads $(THREADS) -no_splash -log $(3) $(2) > /dev/null
+
+# Pictures: OpenROAD, since laypnr draws none
+picture = BUILD=$(1) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(2) > $(1)/picture.log 2>&1
+
+# GDS merge: KLayout, from the kit's cell GDS
+gds_merge = klayout -zz -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(3) 2>&1
+
+# Equivalence: eqcheck, from a script of its own
+equivalence = tools/equivalence.sh $(1) $(TOP) $(2) $(3)
