@@ -1,0 +1,115 @@
+DESIGN_CONFIG ?= design.json
+BUILD ?= build/rau
+SIGNOFF_CONFIG ?= signoff/rau.toml
+PYTHON ?= python3
+
+design_key = $(shell $(PYTHON) -c 'import json, os, sys; d = json.load(open("$(DESIGN_CONFIG)")); \
+  base = os.path.dirname("$(DESIGN_CONFIG)"); print(" ".join(os.path.normpath(os.path.join(base, f)) for f in d["$(1)"]) \
+  if isinstance(d["$(1)"], list) else d["$(1)"])')
+TOP := $(call design_key,top)
+RTL := $(call design_key,files)
+
+include tools/tools.mk
+
+FUNC_SDC := constraints/rau_func.sdc
+SETTINGS := flow/settings.tcl
+
+.PHONY: all synth floorplan pdn scan place cts route final report picture early check-floorplan check-floorplan-bad check-cells \
+        check-cells-bad equivalence clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage's .sum holds the checksums of its inputs and is rewritten only when one of them changes, so a stage is
+# redone when the content of an input changes, not its date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/synth.sum: $(DESIGN_CONFIG) $(RTL) tools/synth.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(call synthesize,$(BUILD),$(FUNC_SDC),$(RTL))
+	$(PYTHON) scripts/check_cells.py --counts-only $(BUILD)/synth.v > $(BUILD)/synth_counts.txt
+synth: $(BUILD)/synth.v
+
+# FLOORPLAN
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp)
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.sum
+	$(call layout,$(BUILD),flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
+floorplan: $(BUILD)/1_floorplan.odb
+
+# POWER GRID
+$(BUILD)/pdn.sum: $(BUILD)/1_floorplan.odb flow/pdn.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(BUILD)/2_pdn.odb: $(BUILD)/pdn.sum
+	$(call layout,$(BUILD),flow/pdn.tcl,$(BUILD)/2_pdn.log)
+pdn: $(BUILD)/2_pdn.odb
+
+# SCAN FLOPS
+$(BUILD)/scan.sum: $(BUILD)/2_pdn.odb flow/scan_swap.tcl flow/scan_nets.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(BUILD)/3_scan.odb: $(BUILD)/scan.sum
+	$(call layout,$(BUILD),flow/scan_swap.tcl,$(BUILD)/3_scan.log)
+scan: $(BUILD)/3_scan.odb
+
+# PLACEMENT
+$(BUILD)/place.sum: $(BUILD)/3_scan.odb flow/place.tcl flow/scan_nets.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp)
+$(BUILD)/4_place.odb: $(BUILD)/place.sum
+	$(call layout,$(BUILD),flow/place.tcl,$(BUILD)/4_place.log)
+place: $(BUILD)/4_place.odb
+
+# CLOCK TREE
+$(BUILD)/cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/scan_nets.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp)
+$(BUILD)/5_cts.odb: $(BUILD)/cts.sum
+	$(call layout,$(BUILD),flow/cts.tcl,$(BUILD)/5_cts.log)
+cts: $(BUILD)/5_cts.odb
+
+# ROUTE
+$(BUILD)/route.sum: $(BUILD)/5_cts.odb flow/route.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(stamp)
+$(BUILD)/6_route.odb: $(BUILD)/route.sum
+	$(call layout,$(BUILD),flow/route.tcl,$(BUILD)/6_route.log)
+route: $(BUILD)/6_route.odb
+
+# FINAL VIEWS
+$(BUILD)/final.gds: $(BUILD)/6_route.odb flow/gds.py
+	$(call gds_merge,$(BUILD)/6_route.def,$@,$(BUILD)/final_gds.log)
+	cp $(BUILD)/6_route.def $(BUILD)/final.def
+	cp $(BUILD)/6_route.v $(BUILD)/final.v
+final: $(BUILD)/final.gds
+
+# REPORTS
+REPORT_STAGE ?= 4_place
+$(BUILD)/%.rpt: $(BUILD)/%.odb flow/report.tcl
+	STAGE=$* $(call layout,$(BUILD),flow/report.tcl,$@)
+report: $(BUILD)/$(REPORT_STAGE).rpt
+picture: $(BUILD)/$(REPORT_STAGE).odb flow/picture.tcl
+	STAGE=$(REPORT_STAGE) $(call picture,$(BUILD),flow/picture.tcl)
+
+# CHECKS
+early: $(BUILD)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
+check-floorplan: $(BUILD)/4_place.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/4_place.def
+check-floorplan-bad: scripts/check_floorplan.py
+	! $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.def
+CELLS_STAGE ?= 4_place
+check-cells: $(BUILD)/$(CELLS_STAGE).odb
+	$(PYTHON) scripts/check_cells.py $(BUILD)/$(CELLS_STAGE).def
+check-cells-bad: scripts/check_cells.py
+	! $(PYTHON) scripts/check_cells.py tests/cases/cells_slvt_heavy.v
+EQUIV_STAGE ?= 4_place
+$(BUILD)/4_place.v $(BUILD)/4_place.def: $(BUILD)/4_place.odb
+$(BUILD)/6_route.v $(BUILD)/6_route.def: $(BUILD)/6_route.odb
+equivalence: $(BUILD)/$(EQUIV_STAGE).v tools/equivalence.sh
+	$(call equivalence,$(BUILD),$(BUILD)/$(EQUIV_STAGE).v,$(RTL))
+
+clean:
+	rm -rf $(BUILD)
+FORCE:

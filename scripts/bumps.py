@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Writes the supply bumps of the block as sign-off feed points, from the M9 straps of a placed or routed DEF.
+
+Each rail has a bump every 50 um along its straps. VSS rows sit halfway between VDD rows, and the straps of the two
+rails alternate across the block, so the bumps of the two rails form a checkerboard."""
+import argparse
+import re
+import sys
+
+BUMP_PITCH = 50.0
+BUMP_LAYER = 'M9'
+FIRST_ROW = {'VDD': 12.5, 'VSS': 37.5}
+
+
+def read_straps(path):
+    text = open(path).read()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    section = re.search(r'^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS', text, re.M | re.S).group(1)
+    straps = {}
+    for entry in section.split(';'):
+        name = re.search(r'-\s+(\S+)', entry)
+        if not name or name.group(1) not in FIRST_ROW:
+            continue
+        for x1, y1, x2, y2 in re.findall(r'%s \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (-?\d+) \)'
+                                         % BUMP_LAYER, entry):
+            x2 = x1 if x2 == '*' else x2
+            if x1 == x2:
+                straps.setdefault(name.group(1), []).append(
+                    (int(x1) / units, min(int(y1), int(y2)) / units, max(int(y1), int(y2)) / units))
+    return straps
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('def_file', help='DEF with the power grid')
+    parser.add_argument('--pad-um', type=float, default=0.0,
+                        help='spread each bump over this length of its strap, as points 2 um apart')
+    args = parser.parse_args()
+
+    try:
+        straps = read_straps(args.def_file)
+    except (OSError, AttributeError) as error:
+        print(f'bumps: cannot read {args.def_file}: {error}', file=sys.stderr)
+        return 1
+    if set(straps) != set(FIRST_ROW):
+        print(f'bumps: {args.def_file} has no {BUMP_LAYER} straps for {sorted(set(FIRST_ROW) - set(straps))}',
+              file=sys.stderr)
+        return 1
+
+    bottom = min(low for net in straps.values() for x, low, high in net)
+    offsets = [0.0]
+    if args.pad_um > 0:
+        count = int(args.pad_um // 2)
+        offsets = [2.0 * step - 2.0 * count / 2 for step in range(count + 1)]
+    print('[power]')
+    for net in ('VDD', 'VSS'):
+        points = []
+        for x, low, high in sorted(straps[net]):
+            y = bottom + FIRST_ROW[net]
+            while y <= high:
+                points.extend(f'["{BUMP_LAYER}", {x:.3f}, {y + offset:.3f}]' for offset in offsets
+                              if low <= y + offset <= high)
+                y += BUMP_PITCH
+        print(f'sources.{net} = [{", ".join(points)}]')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
