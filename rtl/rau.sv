@@ -2,7 +2,7 @@
 module rau
   import rau_pkg::*;
 #(
-  parameter int WINDOW_ENTRIES = 40
+  parameter int WINDOW_ENTRIES = 32
 ) (
   // CLOCKS AND RESETS
   input  logic           core_clk,
@@ -75,6 +75,7 @@ module rau
   logic reg_reset_sync;
   logic core_reset;
   logic reg_reset;
+  logic core_reset_in_reg;
 
   rau_reset_sync u_core_reset_sync (
     .clk   (core_clk),
@@ -86,6 +87,13 @@ module rau
     .clk   (reg_clk),
     .rst_n (reg_rst_n),
     .reset (reg_reset_sync)
+  );
+
+  // The register port sees a core reset at once, so it never acknowledges an access that the reset undoes.
+  rau_reset_sync u_core_reset_reg_sync (
+    .clk   (reg_clk),
+    .rst_n (core_rst_n),
+    .reset (core_reset_in_reg)
   );
 
   // One more stage gives the synchronous reset a full cycle to reach every flop of its domain.
@@ -239,6 +247,7 @@ module rau
   rau_csr_port u_csr_port (
     .clk        (reg_clk),
     .rst        (reg_reset),
+    .core_reset (core_reset_in_reg),
     .csr_req    (csr_req),
     .csr_write  (csr_write),
     .csr_addr   (csr_addr),

@@ -2,6 +2,7 @@
 module rau_csr_port (
   input  logic        clk,
   input  logic        rst,
+  input  logic        core_reset,     // core reset seen in this domain
 
   // REGISTER PORT PINS
   input  logic        csr_req,
@@ -23,7 +24,8 @@ module rau_csr_port (
   typedef enum logic [1:0] {
     IDLE,
     WAIT_ACK,
-    WAIT_DONE
+    WAIT_DONE,
+    RETRY
   } state_t;
 
   state_t      state;
@@ -32,6 +34,7 @@ module rau_csr_port (
   logic [7:0]  addr_pin;
   logic [31:0] wdata_pin;
   logic        ack_sync;
+  logic        ack_pulse;
 
   // PIN FLOPS
   always_ff @(posedge clk) begin
@@ -60,25 +63,37 @@ module rau_csr_port (
     if (rst) begin
       state     <= IDLE;
       req_level <= 1'b0;
-      csr_ack   <= 1'b0;
+      ack_pulse <= 1'b0;
     end else begin
-      csr_ack <= 1'b0;
+      ack_pulse <= 1'b0;
       case (state)
         IDLE: begin
-          if (req_pin && !ack_sync) begin
+          if (req_pin && !ack_sync && !core_reset) begin
             req_level <= 1'b1;
             state     <= WAIT_ACK;
           end
         end
+        // A core reset in mid-transfer withdraws the request, which is then made again once the reset is over,
+        // so an access is never acknowledged with its effect lost to the reset.
         WAIT_ACK: begin
-          if (ack_sync) begin
+          if (core_reset) begin
             req_level <= 1'b0;
-            csr_ack   <= 1'b1;
+            state     <= RETRY;
+          end else if (ack_sync) begin
+            req_level <= 1'b0;
+            ack_pulse <= 1'b1;
             state     <= WAIT_DONE;
           end
         end
+        RETRY: begin
+          if (!core_reset && !ack_sync) begin
+            state <= IDLE;
+          end
+        end
         default: begin
-          if (!ack_sync && !req_pin && !csr_ack) begin
+          if (ack_pulse && core_reset) begin
+            state <= RETRY;
+          end else if (!ack_sync && !req_pin && !ack_pulse) begin
             state <= IDLE;
           end
         end
@@ -86,10 +101,13 @@ module rau_csr_port (
     end
   end
 
+  // An acknowledge that meets a core reset on its way out is withheld, and the access is made again after the reset.
+  assign csr_ack = ack_pulse && !core_reset;
+
   // The held request is deliberately left out of reset, so that a register reset in mid-transfer can never present the
   // core domain with a changing address or data while its synchroniser still sees the request.
   always_ff @(posedge clk) begin
-    if (state == IDLE && req_pin && !ack_sync) begin
+    if (state == IDLE && req_pin && !ack_sync && !core_reset) begin
       hold_write <= write_pin;
       hold_addr  <= addr_pin;
       hold_wdata <= wdata_pin;
@@ -100,7 +118,7 @@ module rau_csr_port (
   always_ff @(posedge clk) begin
     if (rst) begin
       csr_rdata <= '0;
-    end else if (state == WAIT_ACK && ack_sync) begin
+    end else if (state == WAIT_ACK && ack_sync && !core_reset) begin
       csr_rdata <= core_rdata;
     end
   end

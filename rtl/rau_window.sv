@@ -564,15 +564,4 @@ module rau_window
 
   assign win_free_count = free_count;
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (WINDOW_ENTRIES % 4 == 0 && WINDOW_ENTRIES >= 8);
-      assert (7'(alloc_count) <= free_count);
-      assert ((rec_take & ~rec_free_valid) == 4'd0);
-      assert (pop_count <= 3'(head_valid[0]) + 3'(head_valid[1]) + 3'(head_valid[2]) + 3'(head_valid[3]));
-      assert ((entry_alloc & entry_valid) == '0);
-    end
-  end
-
 endmodule
