@@ -54,14 +54,27 @@
   "bench": {
     "top": "rau_tb",
     "files": [
+      "tb/rau_tb_pkg.sv",
+      "tb/rau_tb_if.sv",
+      "tb/rau_tb_env.sv",
       "tb/rau_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=scatter",
+      "+test=opcodes",
+      "+test=review",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=executor",
+      "+test=executor +bank=write_first +seed=2",
+      "+test=control",
+      "+test=mixed",
+      "+test=mixed +seed=2 +sm_id=11 +latency=48 +bank=write_first"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/rau_ref.py",
