@@ -90,8 +90,9 @@ crossbar and a late response could match a reused batch ID. With the cluster res
   response receive links, and send nothing in the first 4 ``core_clk`` cycles after the release
 * all lane-ops in flight are lost, so the LSUs must be reset with the cluster or give up the atomics
   they wait for
-* each SM must drop the bank reservations held for its block's scratchpad port when ``core_rst_n`` is
-  asserted, because a read issued before the reset may get no write
+* each SM must release the bank reservations held for its block's scratchpad port when ``core_rst_n``
+  is asserted, because a core reset drops the writes of reads already issued (the SM is reset with
+  the cluster)
 
 Credit programming
 ------------------
@@ -100,13 +101,15 @@ After each cluster reset, software brings each block up through its register por
 
 #. Write ``SM_ID`` with the SM's index in the cluster.
 #. Write ``REQ_CREDITS`` and ``RSP_CREDITS`` with the crossbar's buffer counts for this block's request
-   and response transmit links (1 to 31). The reset value is 8.
+   and response transmit links (1 to 31), if they differ from the reset value of 8.
 #. Write ``HOLD_TIME`` and ``BATCH_WAIT`` if the defaults (8 and 16 cycles) are not wanted.
 #. Write ``ENABLE`` to 1. The transmit credit counters load at this first rise of ``ENABLE``.
 #. Read ``STATUS`` until bit 0 (credits loaded) is 1.
 
 Clearing and setting ``ENABLE`` later stops and restarts the LSU request port but does not reload the
-credits. New credit counts take effect only after the next cluster reset.
+credits. A credit count written after the first rise of ``ENABLE`` does not reach the counters. The
+next cluster reset returns both registers to 8, so other counts are written again after it, before
+``ENABLE`` is set.
 
 What the SM must guarantee
 --------------------------
@@ -119,7 +122,7 @@ At the scratchpad port:
   port always issues within 4 cycles of the read data
 * a further read of such a word by this port is served, and its data may be stale
 * a read and a write of one word in the same cycle return the old value (read-first)
-* the reservations of this port are dropped when ``core_rst_n`` is asserted
+* the reservations of this port are released when ``core_rst_n`` is asserted
 
 At the LSU port the SM sends the beats of one instruction contiguously, keeps ``lsu_req_lane[1:0]``
 equal to the slot number, and does not repeat a lane within an instruction. The rest of the protocol is

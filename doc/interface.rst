@@ -337,10 +337,10 @@ LSU request protocol
   instruction. The lanes of one instruction may differ in opcode, destination and address. A beat with
   no valid slot is legal and counts for ``lsu_req_last``.
 * ``lsu_req_ready`` is 0 while the core reset is in effect and in the first cycle after it, and while
-  ``ENABLE`` is 0. Otherwise it is 1 when the window has room for this beat and the beats still being
-  allocated, each record pool has room, and either a completion slot is free or an instruction is
-  open (its last beat not yet taken). Only the first beat of an instruction needs a completion slot,
-  so the remaining beats of an open instruction do not wait for one.
+  ``ENABLE`` is 0. Otherwise it is decided a cycle ahead from the free window entries, records and
+  completion slots, with room for the beat in the pin registers, the beat being accepted and one more
+  beat (*Specification*, section Input stage). Only the first beat of an instruction needs a
+  completion slot, so the remaining beats of an open instruction do not wait for one.
 * With ``ENABLE`` set and nothing in flight, ``lsu_req_ready`` is 1.
 
 LSU return protocol
@@ -348,7 +348,10 @@ LSU return protocol
 
 * A beat is taken at a rising edge at which ``lsu_rsp_valid`` and ``lsu_rsp_ready`` are both 1. Once
   ``lsu_rsp_valid`` is 1, the beat stays unchanged until it is taken. The LSU may hold
-  ``lsu_rsp_ready`` low for any time.
+  ``lsu_rsp_ready`` low for any time, and may change it in any cycle.
+* All ``lsu_rsp_*`` outputs are flop outputs. ``lsu_rsp_ready`` is used within the cycle, as the load
+  enable of the output register and of a two-entry skid buffer, so the port behaves as an ordinary
+  valid/ready port with no bubble and no dependence of ``lsu_rsp_valid`` on ``lsu_rsp_ready``.
 * An instruction returns once, as a burst of the beats ``b`` (``b = lane[4:2]``) that hold at least one
   of its valid lanes, in ascending order. ``lsu_rsp_lane_valid[k]`` is 1 if lane ``4b+k`` was valid in
   the request, ``lsu_rsp_data`` lane ``k`` holds that lane's old value (0 for an invalid lane),
@@ -377,10 +380,11 @@ flow control.
   a credit.
 * **Transmit.** The block sends a flit only while its credit counter for the link is above 0. The
   counters hold 0 after a core reset and are loaded from ``REQ_CREDITS`` and ``RSP_CREDITS`` at the
-  first rise of ``ENABLE`` after the core reset. Later changes of ``ENABLE`` do not reload them, and
-  they keep counting returned credits. Each credit pulse adds one, and each flit sent takes one. The
-  programmed count must equal the crossbar's buffers for that link (1 to 31), and the crossbar must
-  not return more credits than it was given flits.
+  first rise of ``ENABLE`` after the core reset, so a value written before that rise is used. Later
+  changes of ``ENABLE`` do not reload them, and they keep counting returned credits. Each credit
+  pulse adds one, and each flit sent takes one. The programmed count must equal the crossbar's
+  buffers for that link (1 to 31), and the crossbar must not return more credits than it was given
+  flits.
 * **Order.** The crossbar must deliver the request flits from one source to one destination in the
   order sent. Responses may arrive in any order, because the block matches them by batch ID.
 * **Own SM.** A lane-op to the own SM goes out on ``net_req_tx`` and comes back on ``net_req_rx``
@@ -391,7 +395,10 @@ flow control.
   flit it receives.
 
 A batch of two flits is sent as flit 0 and then flit 1, with no other flit of the link between them.
-The content of an invalid slot of a request flit is not defined and is ignored by the executor.
+Flit 1 may wait for a credit, so idle cycles can lie between the two. An invalid slot of a request
+flit is zero, and the executor ignores it. A request flit may have no valid slot at all (it carried
+only a pad word, or nothing). The executor answers it like any other, with a response flit whose
+slots are all invalid.
 
 Request flit (256 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,9 +476,9 @@ the same lane. The SM accepts all reads and writes in all cycles, and there is n
   value itself. The writes to one word arrive in the order of their reads.
 * A read and a write of one word in the same cycle return the old value (read-first). The block's
   results do not depend on this order, and a write-first bank gives the same results.
-* While the core reset is in effect ``spm_rd_valid`` and ``spm_wr_valid`` are 0, and a read that was
-  issued before the reset may get no write. The SM must drop the reservations of this port when
-  ``core_rst_n`` is asserted.
+* While the core reset is in effect ``spm_rd_valid`` and ``spm_wr_valid`` are 0, and a core reset
+  drops the writes of reads already issued. The SM must release the bank reservations of this port
+  when ``core_rst_n`` is asserted (the SM is reset with the cluster).
 
 Register port protocol
 ----------------------
@@ -482,11 +489,18 @@ The register port is synchronous to the rising edge of ``reg_clk``.
    holds all four stable until ``csr_ack``.
 #. The block pulses ``csr_ack`` for one ``reg_clk`` cycle. For a read, ``csr_rdata`` is valid in that
    cycle. For a write, ``csr_rdata`` has no defined value.
-#. The SoC drops ``csr_req`` in the next cycle and keeps it low for at least one cycle before the next
-   request.
+#. The SoC drops ``csr_req`` after ``csr_ack``. The block takes the next request only after it has
+   seen ``csr_req`` low at a rising edge of ``reg_clk``, so ``csr_req`` must stay low for at least one
+   ``reg_clk`` cycle between requests.
 
 When both resets have ended and both clocks run, ``csr_ack`` follows ``csr_req`` within 12
-``reg_clk`` cycles. The block never pulses ``csr_ack`` while either reset is in effect.
+``reg_clk`` cycles. The block never pulses ``csr_ack`` while the register reset is in effect.
+
+The register-clock side sees ``core_rst_n`` through a reset synchroniser of its own, which asserts at
+once. ``csr_ack`` is 0 while ``core_rst_n`` is low. A transfer that is still waiting for its
+acknowledge when the core reset is asserted is withdrawn, and it is made again after the core reset
+ends. A write is therefore never acknowledged with its effect undone by the reset. A write that was
+acknowledged before ``core_rst_n`` fell is cleared by the reset like every other register.
 
 Registers
 ---------
@@ -539,8 +553,9 @@ core reset only.
      - ``STATUS``
      - RO
      - 0x2
-     - [0] credits loaded since the core reset, [1] idle (window, queues, batches in flight and
-       completion slots all empty)
+     - [0] credits loaded since the core reset, [1] idle (window, queues, batches in flight,
+       executor, return path and completion slots all empty, and all records and anchors free apart
+       from the two anchors of each pool that departure holds in reserve)
    * - 0x10
      - ``CNT_LANE_OPS``
      - RO
@@ -570,7 +585,8 @@ core reset only.
      - ``CNT_EXEC_OPS``
      - RO
      - 0
-     - lane-ops executed by the home executor, a CAS pair counting one
+     - writes on the scratchpad port, one for each lane-op executed by the home executor (a CAS
+       pair counts one)
    * - 0x16
      - ``CNT_RET_LANES``
      - RO
@@ -595,7 +611,8 @@ core reset only.
      - ``CNT_STALL_CREDIT``
      - RO
      - 0
-     - cycles in which a request flit waited for a credit
+     - cycles in which a request flit waited for a credit (a destination was ready, or the
+       second flit of a batch was due, with the request credit counter at 0)
    * - 0x1B
      - ``CNT_STRAY``
      - RO
@@ -608,8 +625,10 @@ and the acknowledge. When the block is idle, ``CNT_LANE_OPS`` equals ``CNT_MERGE
 counters do not count while ``ENABLE`` is 0.
 
 ``SM_ID`` may be changed only while ``ENABLE`` is 0 and ``STATUS`` shows idle. ``REQ_CREDITS`` and
-``RSP_CREDITS`` are used only when the counters load, so a later write has no effect until the next
-core reset.
+``RSP_CREDITS`` are used only when the counters load at the first rise of ``ENABLE`` after a core
+reset. A write before that rise takes effect. A later write changes the register but not the
+counters, and the next core reset returns both registers to 8, so the counts must be written again
+after it.
 
 Where requests meet
 -------------------
@@ -657,9 +676,8 @@ Where requests meet
      - The new value applies within a few cycles. An entry or word already waiting may use either
        value. Results do not change.
    * - Register access while the core reset is in effect
-     - Not acknowledged during the reset. Performed on the reset values after the core reset ends,
-       then acknowledged. It may also have been performed once before the reset, which has no effect
-       because no register changes on a read and a repeated write gives the same value.
+     - Withdrawn and made again after the core reset ends, then acknowledged. A read may thus be
+       performed twice, and a write lands on the reset values.
    * - Register access while the register reset is in effect
      - Not acknowledged. It may or may not take effect.
 
@@ -719,7 +737,8 @@ while their valid is 0.
      - 0
      - unaffected
    * - ``csr_ack``
-     - 0
+     - 0, except for a transfer performed before the reset, which may be acknowledged in the first
+       ``reg_clk`` cycles
      - 0, a pending request is performed and acknowledged a few cycles later
      - 0 while in effect. A request in the first ``reg_clk`` cycle after is taken and acknowledged
        normally

@@ -18,12 +18,13 @@ the order across warps.
 Running
 -------
 
-``make model`` generates, compiles (``-O2 -mcx16``) and runs every
-configuration on 2 threads and fails when a property fails or a run takes more
-than 300 s. ``make model-bugs`` plants one known fault per run and passes only
-when the run stops with the expected counterexample. Logs and traces are
-written to ``build/murphi/``. Idle fields (free entries, empty FIFO slots,
-freed records) are undefined so that they do not multiply the states.
+``make model`` generates, compiles (``-O2 -mcx16``) and runs the three
+configurations below on 2 threads. All three must pass, and the target fails
+when a property fails or a run takes more than 300 s. ``make model-bugs`` runs
+each planted fault, and the core reset of one SM alone, and passes only when
+every run stops with its expected counterexample. Logs and traces are written
+to ``build/murphi/``. Idle fields (free entries, empty FIFO slots, freed
+records) are undefined so that they do not multiply the states.
 
 .. list-table:: Runs of ``make model`` (2 threads)
    :header-rows: 1
@@ -44,15 +45,43 @@ freed records) are undefined so that they do not multiply the states.
      - pass
      - 975,430
      - 212
-   * - ``messages_core_reset``
-     - fails, see below
-     - 200,945
-     - 3
 
 Most of the time of the message and executor runs goes into the liveness
-pass, which rumur runs after the search. A failing run stops at its first
-counterexample, so its state count and trace depend on the thread
-interleaving.
+pass, which rumur runs after the search.
+
+.. list-table:: Runs of ``make model-bugs``, each with its expected counterexample
+   :header-rows: 1
+
+   * - run
+     - model
+     - what is changed
+   * - ``bug_cas_pad``
+     - messages
+     - no pad word before a CAS at an odd index
+   * - ``bug_stream_order``
+     - messages
+     - no per-warp wait between completion slots
+   * - ``single_sm_reset``
+     - messages
+     - a core reset of SM 0 alone, outside the cluster reset rule
+   * - ``bug_depart_gap``
+     - pipeline
+     - an entry may leave one cycle after closing
+   * - ``bug_same_beat_hit``
+     - pipeline
+     - W1 compares later ports only with the registered open flags
+   * - ``bug_no_forward``
+     - pipeline
+     - no forwarding in the executor
+   * - ``bug_short_forward``
+     - pipeline
+     - forwarding from the write flops and one earlier write cycle only
+   * - ``bug_no_split``
+     - pipeline
+     - no split of same-word lanes of one flit
+
+A run that fails stops at its first counterexample, so its state count and
+trace depend on the thread interleaving.
 
 Message model
 -------------
@@ -158,13 +187,15 @@ derived from the issue count.
 Decisions taken in the models
 -----------------------------
 
-The specification leaves these open. The RTL and the testbench must follow
-them or change the model.
+These points were settled in the models. The specification states them, and
+the RTL follows them.
 
 - **Closing to departure.** An entry that closes at the end of cycle x may be
   chosen to leave in cycle x+2 at the earliest (it is freed at the end of that
   cycle). A non-combinable entry counts as closed at the end of the cycle in
-  which W1 allocates it.
+  which W1 allocates it. The RTL closes the three oldest rows of its ring when
+  the window is nearly full, which the model's free choice of closing
+  covers.
 - **Same-beat order.** A lane-op whose address was already used by an earlier
   port of the same beat follows that port: it joins the same entry if both are
   combinable with equal opcodes, and otherwise allocates. It never hits a
@@ -173,7 +204,8 @@ them or change the model.
 - **Ready.** ``lsu_req_ready`` for the next cycle is high only when the free
   entries after this cycle cover the beat just accepted plus a full beat, and
   each record pool has one free record for each beat that has not yet passed
-  W2, plus one.
+  W2, plus one. The RTL counts free entries without those leaving in the same
+  cycle, which is stricter.
 - **Forwarding depth.** The executor forwards from the write flops and from
   the three write cycles before them (writes on the port in the read's own
   cycle or later). The bank is not relied on for a write in the read cycle.
@@ -184,12 +216,11 @@ them or change the model.
 Findings
 --------
 
-**Core reset lets a stale response complete a new batch.** This fails with
-the decisions as they stand. After a core reset of SM 0 alone, a response that
-SM 1 still holds for a batch sent before the reset is taken as the response
-to a new batch that reuses its batch ID. The in-flight vector cannot tell the
-two apart, because the ID is in flight again. The counterexample, message by
-message:
+**A core reset of one SM alone lets a stale response complete a new batch.**
+After a core reset of SM 0 alone, a response that SM 1 still holds for a
+batch sent before the reset is taken as the response to a new batch that
+reuses its batch ID. The in-flight vector cannot tell the two apart, because
+the ID is in flight again. The counterexample, message by message:
 
 1. Warp 1 issues one add on LSU slot 1 to SM 1. Its entry departs and the
    batcher sends batch 0, flit 0, to SM 1.
@@ -201,13 +232,20 @@ message:
    the return path takes it and returns SM 1's old value to warp 0. The real
    response from SM 0 is dropped later as stray.
 
-We checked one fix in the model (``make model-bugs`` runs it as
-``core_reset_epoch``, which passes with 5,543,918 states in 148 s). Software
-writes a new reset epoch after every core reset, the request header carries it
-in its unused bits, the executor copies it into the response, and the return
-path drops a response with another epoch as stray. A fix that waits for the
-network to drain after the reset before ENABLE cannot be derived in the block,
-because SM 1 may hold the request in its receive FIFO for an unbounded time.
+The cluster reset rule excludes this case. ``core_rst_n`` resets all 16
+RAUs of a cluster and the crossbar together, so no flit or credit of the old
+state survives, and the contract allows no core reset of one SM alone. ``make
+model-bugs`` keeps the run as ``single_sm_reset``, an expected counterexample.
+
+We considered a reset epoch instead and did not take it, because the cluster
+reset is the contract. Software would write a new epoch after every core
+reset, the request header would carry it in its unused bits, the executor
+would copy it into the response, and the return path would drop a response
+with another epoch as stray. The model still has the constant
+``EPOCH_IN_HEADER`` for it, and no run of either target sets it. Waiting for
+the network to drain before ``ENABLE`` cannot be done from inside the block,
+because SM 1 may hold the request in its receive FIFO for an unbounded
+time.
 
 **An entry must wait exactly the two cycles.** With a departure one cycle after
 closing, the model fails: in cycle 1 the LSU sends an add to address 0. In
@@ -239,10 +277,11 @@ lost.
 **A flit can carry no valid slot.** When a destination's read pointer stands
 at an odd word and the next entry is a CAS, the pad word fills the rest of the
 block, and a flit can hold only that pad (in the model, the first flit of a
-two-flit batch). It is sent, answered
-and retired like any other flit (the model's cover point for this is reached),
-so it costs a batch slot and a credit but is correct. The RTL may send it or
-skip it, and the testbench must accept both.
+two-flit batch). It is sent, answered and retired like any other flit (the
+model's cover point for this is reached), so it costs a batch ID and a credit
+but is correct. The RTL sends it too. Its executor answers it with a response
+flit whose slots are all invalid, and the return path only clears the
+in-flight bit.
 
 **Other planted faults are caught.** Without the pad rule a CAS lands in slot 1
 after an add to the same home, and the executor rejects the flit. Without the

@@ -34,7 +34,8 @@ Names
    * - Modes
      - ``func``, and ``shift`` (scan shift, both clocks at 100 MHz)
    * - Sizing parameter
-     - ``WINDOW_ENTRIES``, default 40, legal 8 to 48
+     - ``WINDOW_ENTRIES``, a multiple of 4 from 8 to 48, default 40 in the RTL, set at trial
+       synthesis (see `Size`_)
    * - Constants
      - Package ``rau_pkg`` holds the opcodes, widths and field positions
 
@@ -49,9 +50,20 @@ Input stage
 
 Flops at the west pins capture each accepted beat of up to four lane-ops and the warp ID. Lane slot
 ``k`` of a beat carries only a lane whose number has ``lane[1:0] == k``, so a 32-lane warp enters as
-8 beats. ``lsu_req_ready`` is a flop output computed a cycle ahead from the free window entries
-(including room for the beats still being allocated), the free records of each pool, and the free
-completion slots. A completion slot is needed only by the first beat of an instruction.
+8 beats.
+
+``lsu_req_ready`` is a flop output, decided a cycle ahead. While ``ENABLE`` is set it is 1 in the next
+cycle when all of the following hold:
+
+* the free window entries cover the valid lanes of the beat in the pin registers, plus 4 for a beat
+  that may be accepted in this cycle (when ``lsu_req_ready`` is 1), plus 4 for one more beat
+* each record pool ``k`` has free records for lane ``k`` of the beat in W2 and of the beat in the pin
+  registers, plus one for a beat that may be accepted in this cycle, plus one
+* the free completion slots, counted after the allocation of the beat in the pin registers, cover a
+  new instruction starting in the beat that may be accepted now and in the next beat
+
+A beat that continues an open instruction needs no completion slot. The free counts do not include
+entries, records or slots released in the same cycle, so the rule errs on the safe side.
 
 The input stage also allocates the completion slot of a new instruction and passes each beat's valid
 lanes to the lane completion unit, so the slot knows which lanes it expects.
@@ -88,12 +100,17 @@ The window works in three stages.
 * **W3** writes the merge record of each merging lane-op to the record memory of its slot. It is
   outside the loop.
 
+The ring is four banks of rows, and entry ``e`` is row ``e/4`` of bank ``e mod 4``. Each bank takes
+at most one allocation and gives at most one head entry a cycle, which is why ``WINDOW_ENTRIES`` must
+be a multiple of 4.
+
 An entry closes when its age reaches ``HOLD_TIME`` (default 8, so that all 8 beats of a warp can
 merge), when a newer entry of the same address is allocated, or early when the window is nearly full.
-The window is nearly full while fewer than 8 entries are free, and the four head entries are then
-due regardless of age. Entries of XCHG, CAS and the reserved opcodes are never open and are due at
-once. A closed entry leaves no earlier than 2 cycles after it closed, so no lane-op that hit it in W1
-is still in W2 or W3.
+The window is nearly full while fewer than ``WINDOW_ENTRIES/2`` entries are free. The three oldest
+rows of the ring (up to 12 entries) are then closed regardless of age. Entries of XCHG, CAS and the
+reserved opcodes are never open and count as closed from their allocation. An entry that closes at
+the end of cycle ``x`` may be chosen to leave in cycle ``x+2`` at the earliest, so no lane-op that hit
+it in W1 is still in W2 or W3.
 
 Departure and destination queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,19 +119,25 @@ Each destination SM ``d`` (own SM included) has a 64-word circular queue with a 
 read pointer of 7 bits (6 bits of index and a wrap bit). The queues are striped so that one
 destination takes four words a cycle. Group ``g = d mod 4`` is the four macros that hold destinations
 ``g``, ``g+4``, ``g+8`` and ``g+12``, 16 rows each. Word ``n`` of destination ``d`` lies in macro
-``4*g + (n mod 4)``, row ``(d/4)*16 + (n/4) mod 16``.
+``4*g + (n mod 4)``, row ``(d/4)*16 + (n/4) mod 16``. Each queue holds at most 64 words, and
+departure sees at most 15 free words of a queue at a time.
 
 A departing entry writes one queue word and one anchor record. A CAS writes two queue words, the
 compare word at an even index and the swap word (swap value, no anchor) at the next odd index. If a
 CAS would start at an odd index, a pad word (slot valid 0) is written there first, so a departing CAS
 writes up to three words into the four macros of its group and always sits in an aligned slot pair.
-The anchor goes to anchor pool ``n mod 4`` of the entry's first real word.
+The anchor goes to anchor pool ``(n + d) mod 4``, where ``n`` is the index of the entry's first real
+word. Slot ``i`` of a flit to destination ``d`` therefore has its anchor in pool ``(i + d) mod 4``, and
+destinations of different queue groups spread their anchors over different pools.
 
 Departure looks at the four head entries and takes the longest in-order prefix in which each entry
-is valid, closed for at least 2 cycles, and fits. An entry fits when all words written this cycle go to
-distinct queue macros, all anchors to distinct anchor pools, its pool has a free anchor, and its
-queue has room. The decision in cycle ``t`` uses registered pointers, and the macros are written in
-cycle ``t+1``. A word is readable by the batcher once the write pointer covers it.
+is valid, closed long enough, and fits. An entry fits when all words written this cycle go to distinct
+queue macros, all anchors to distinct anchor pools, its pool has an anchor ready, and its queue has
+room. Departure keeps two anchors of each pool in registers, taken from the pool's free bitmap in
+advance, so the anchor of a departing entry comes straight from a register. An idle pool therefore
+shows 126 free anchors in its bitmap. The decision in cycle ``t`` uses registered pointers, and the
+macros are written in cycle ``t+1``. A word is readable by the batcher once the write pointer covers
+it.
 
 Leaving in ring order, and in order into each destination queue, keeps order per destination and
 address. With a network that delivers the flits of one source to one destination in order and an
@@ -131,9 +154,19 @@ moves past the words sent, so a later flit of the same block can start at a non-
 
 A destination is ready when a full block is written, or when its oldest unsent word has waited
 ``BATCH_WAIT`` cycles (default 16). The batcher picks ready destinations round robin. A batch is one
-flit, or two flits with the same batch ID (flit index 0 and 1) sent back to back when the
-destination's next block is also full at selection. The batcher takes a free batch ID, writes the
-batch table, and sends each flit when it holds a transmit credit.
+flit, or two flits with the same batch ID (flit index 0 and 1) when the destination's next block is
+also full at selection. The batcher takes a free batch ID and sends each flit when it holds a transmit
+credit. The second flit of a batch follows the first with no other flit between them, but it may wait
+for a credit with idle cycles in between. The batch table is written as each flit is sent.
+
+Without credit stalls, a word that is alone in its block is on the pins ``BATCH_WAIT + 5`` cycles
+after its queue write, and a full block 5 cycles after the write that completes it. Invalid slots of a
+request flit are zero.
+
+A flit can carry no valid slot. This happens when the first words of a block were sent on the batch
+wait timer and a CAS then pads the block, so that the next flit of the block holds only the pad word
+or nothing. Such a flit is sent, answered with a response whose slots are all invalid, and retired
+like any other.
 
 The request flit is 256 bits, a 48-bit header and four 52-bit slots. A slot carries opcode, address
 and operand. A CAS takes slots 0 and 1 or slots 2 and 3 of one flit (flagged in the header), the first
@@ -145,8 +178,9 @@ Batch table and in-flight vector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 There are 192 batch IDs. Batch table memory ``i`` holds the anchor indices of slot ``i`` of both
-flits of three batches in each row, written with the bit mask. The anchor pool of slot ``i`` is always
-``i``, so only the 7-bit index and a valid bit are stored. Swap and pad slots store valid 0.
+flits of three batches in each row, written with the bit mask. The anchor of slot ``i`` lies in pool
+``(i + d) mod 4``, and the return path takes ``d`` from the response's source SM field, so only the
+7-bit index and a valid bit are stored. Swap, pad and invalid slots store valid 0.
 
 A 384-bit in-flight vector has one bit per batch ID and flit index. A bit is set when its flit is sent
 and cleared when its response is accepted. An ID is free when both its bits are clear and it is not
@@ -157,10 +191,16 @@ Home executor
 ~~~~~~~~~~~~~
 
 Request flits from the crossbar enter an 8-deep receive FIFO (the crossbar holds 8 credits for it).
-The executor issues at most one flit a cycle, and only when an entry of its 4-deep response FIFO is
+The executor issues at most one flit a cycle, and only when an entry of its 8-deep response FIFO is
 reserved for it, so nothing after the scratchpad read ever waits. Executor lane ``i`` serves slot
 ``i``. A CAS pair runs in the lane of its first slot and leaves the swap slot's lane idle. Invalid
-slots are idle.
+slots are idle, and a flit without a valid slot still gets its response. A CAS slot outside a flagged
+pair takes its swap value equal to its compare value, so it writes back the old value and leaves the
+word unchanged.
+
+From a request flit on the pins to its response flit on the pins takes about 7 to 8 cycles when the
+lanes need no split and a response credit is held. With 8 response credits the executor keeps one
+flit a cycle only if the crossbar returns each credit within about 5 cycles.
 
 Two valid lanes of one flit with the same address are split over successive cycles. Each cycle the
 executor issues each remaining lane of the flit whose address differs from that of all earlier
@@ -183,6 +223,9 @@ remaining lanes. The pipeline of a lane issued in cycle ``c`` is:
 
 Every lane read is followed by exactly one write of the same address. A failed CAS and the reserved
 opcodes write back the unchanged value, so the SM can release its bank reservation after each read.
+``CNT_EXEC_OPS`` counts these writes. A core reset drops the writes of reads already issued, so the SM
+must release its bank reservations when the core reset is asserted (the SM is reset with the
+cluster).
 
 A lane-op takes as old value the newest write value of its address among the writes that reach the
 port in or after its read cycle, and otherwise the read data. Forwarding covers lanes issued up to 4
@@ -198,15 +241,17 @@ Return path and walkers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Response flits enter an 8-deep receive FIFO. For a response in flight, the return front end reads the
-four batch table memories (row ``id/3``), reads anchor ``i`` from anchor memory ``i`` for each valid
-slot, frees the anchors and clears the in-flight bit. Each anchor then gives each walker a job: the
-old value, the opcode and the walker's list head.
+four batch table memories (row ``id/3``), reads the anchor of each valid slot ``i`` from anchor memory
+``(i + d) mod 4``, with ``d`` the response's source SM, frees the anchors and clears the in-flight bit.
+A response without a valid slot only clears its bit. The anchors of a flit fill one of 5 job groups,
+and each anchor gives each walker a job: the old value, the opcode and the walker's list head.
 
-Walker ``k`` produces only lanes of LSU slot ``k``. It follows its list in record memory ``k``, one
-record a cycle (read data gives the next index, which is the next read address), writes
-``combine(old, prefix)`` for each record's lane into completion memory ``k``, and frees the record.
-If the anchor's allocating lane has ``lane[1:0] == k``, walker ``k`` also writes the old value itself
-for that lane. Each walker has a record memory and a completion memory to itself, so the walkers do not
+Walker ``k`` produces only lanes of LSU slot ``k``. It takes the first pending job of the oldest group
+that has one for it, and follows its list in record memory ``k``, one record a cycle (read data gives
+the next index, which is the next read address). It writes ``combine(old, prefix)`` for each record's
+lane into completion memory ``k`` and frees the record. If the anchor's allocating lane has
+``lane[1:0] == k``, walker ``k`` also writes the old value itself for that lane, 2 cycles after it took
+the job. Each walker has a record memory and a completion memory to itself, so the walkers do not
 contend.
 
 Contributor records
@@ -224,10 +269,15 @@ Lane completion
 Sixteen completion slots hold the warp-instruction state: the warp, the expected lane mask
 (accumulated over the instruction's beats), the returned count and whether the last beat was seen. A
 slot may stream when all expected lanes have returned and the last beat was seen, and only after all
-older slots of the same warp has finished streaming. It streams beats of four lanes in ascending lane
-order to ``lsu_rsp_*`` and is freed when its last beat is accepted. An instruction with no valid lane
-streams a single empty beat. Responses never wait for the LSU inside the block, because each
-returning lane has its slot.
+older slots of the same warp have been picked for streaming. A waiting slot is released when the
+older slot of its warp is picked, and the beats reach the LSU in the order of the picks. A slot
+streams beats of four lanes in ascending lane order to ``lsu_rsp_*`` and is freed in the cycle after
+its last beat is accepted. An instruction with no valid lane streams a single empty beat. Responses
+never wait for the LSU inside the block, because each returning lane has its slot.
+
+The ``lsu_rsp_*`` outputs are driven by an output register with a two-entry skid buffer behind it.
+``lsu_rsp_ready`` reaches only the load enable of the output register and the skid pointers, so it is
+used within the cycle but never reaches the slot state.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -238,9 +288,10 @@ data are held stable in ``reg_clk`` flops and are qualified by the synchronised 
 performs the access, holds the read data and answers with an acknowledge level, which is synchronised
 back. The registers themselves and the counters are in the core domain.
 
-The port side also receives ``core_rst_n`` through a reset synchroniser on ``reg_clk`` and stays idle
-while it is asserted. This keeps ``csr_ack`` low during a core reset, and a request that the SoC still
-holds is performed once the core reset ends.
+The port side also takes ``core_rst_n`` through a reset synchroniser of its own. While the core
+reset is in effect it withholds ``csr_ack`` and withdraws a request that is waiting for its
+acknowledge, and it makes the request again once the core reset is over. An access is therefore
+never acknowledged with its effect lost to the core reset.
 
 Opcodes
 -------
@@ -376,7 +427,7 @@ Macro ``4*(d mod 4) + (n mod 4)``, row ``(d/4)*16 + (n/4) mod 16``, for word ``n
    * - [58:52]
      - anchor index
    * - [60:59]
-     - anchor pool (equal to ``n mod 4``)
+     - anchor pool (equal to ``(n + d) mod 4``)
    * - [61]
      - anchor valid (0 in swap and pad words)
    * - [62]
@@ -387,7 +438,8 @@ Macro ``4*(d mod 4) + (n mod 4)``, row ``(d/4)*16 + (n/4) mod 16``, for word ``n
 Anchor record
 ~~~~~~~~~~~~~
 
-Pool ``i = n mod 4`` of the entry's first real word, row from the pool's free bitmap.
+Pool ``(n + d) mod 4`` for the entry's first real word ``n`` of destination ``d``, row from one of the
+two anchors that departure holds for the pool.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +555,8 @@ word that was not written since the reset, because all valid bits, pointers and 
        bitmaps, completion slots, executor pipeline and FIFOs, credit counters (to 0), registers (to
        their reset values, ``ENABLE`` to 0) and counters. All lane-ops in flight are lost and get no
        return. A lane whose scratchpad read was issued may get no write. The register port side is
-       held idle, and a request that the SoC still holds is performed after the reset.
+       not reset. A transfer not yet performed is performed after the reset, and one performed
+       before it may still be acknowledged in the first ``reg_clk`` cycles of the reset.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - Returns the register port side to idle. An access in progress may or may not take effect, and
@@ -512,13 +565,14 @@ word that was not written since the reset, because all valid bits, pointers and 
 Eight cycles are enough because assertion clears all flops in two edges. The longest handshake that
 a reset must clear is the register crossing after a ``reg_clk`` reset. The core side sees the request
 level fall and drops its acknowledge within about 4 ``core_clk`` cycles, far inside 8 ``reg_clk``
-cycles. A core reset reaches the register port side through a synchroniser on that side, which
-asserts at once and releases 2 ``reg_clk`` cycles after the pin, so it sets no further minimum
-length. Both clocks must run while either reset is asserted.
+cycles. Both clocks must run while either reset is asserted.
 
 A core reset of one SM alone cannot be used in operation. Flits and credits of the old state would
-survive in the crossbar, so ``core_rst_n`` is one cluster reset for all 16 RAUs and the cluster's
-crossbar. The in-flight vector still drops a response for a batch that is not in flight.
+survive in the crossbar, and the message model shows a stale response completing a new batch that
+reuses its batch ID. ``core_rst_n`` is therefore one cluster reset for all 16 RAUs and the cluster's
+crossbar, held at least the minimum length. The in-flight vector still drops a response for a batch
+that is not in flight. We considered a reset epoch carried in the flit headers instead and did not
+take it, because the cluster reset is the contract.
 
 Floorplan
 ---------
@@ -678,10 +732,10 @@ Throughput and capacity
 -----------------------
 
 We sustain 4 lane-ops in and 4 executed per cycle for every opcode but CAS, to one destination or to
-several whose queue positions do not collide (see `Departure limit`_), when the network round trip
-(request flit out to response flit in) is at most 48 cycles. The workload run states its traffic and
-latency and prints ``FIGURE lane_ops_in_per_cycle`` and ``FIGURE lanes_executed_per_cycle``. Both are
-measured in runs/.
+several whose queue macros and anchor pools do not collide at departure (see `Departure limit`_),
+when the network round trip (request flit out to response flit in) is at most 48 cycles. The
+workload run states its traffic and latency and prints ``FIGURE lane_ops_in_per_cycle`` and
+``FIGURE lanes_executed_per_cycle``. Both are measured in runs/.
 
 Completion slots
 ~~~~~~~~~~~~~~~~
@@ -699,25 +753,21 @@ A slot lives through the steps below.
      - 8
    * - W1 and W2
      - 2
-   * - hold time
-     - 8
-   * - departure and queue
-     - 2
-   * - batch wait, at most
-     - 16
+   * - hold time, closing and queue write
+     - 11
+   * - queue write to the pins, with the batch wait at most
+     - 21
    * - network round trip
      - 48
-   * - batch table and anchor reads
-     - 3
-   * - walker
-     - 1
-   * - completion write and 8 beats out
+   * - response pins to completion write (FIFO, batch table, anchor, job group, walker)
+     - 9
+   * - 8 beats out
      - 9
    * - total
-     - 97
+     - 108
 
-The total is 97 of the 128 cycles. The margin of 31 cycles covers executor splits, long walker lists and
-short stalls of ``lsu_rsp_ready``.
+The total is about 108 of the 128 cycles. The margin of about 20 cycles covers executor splits, long
+walker lists and short stalls of ``lsu_rsp_ready``.
 
 Records, anchors and batch IDs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,7 +777,8 @@ Records, anchors and batch IDs
 * A lane of slot ``k`` makes at most one record, in pool ``k``, and its slot is freed only after its
   records are read. Record memory ``k`` therefore holds at most 16 x 8 = 128 records, its full size.
 * A pool takes at most one anchor a cycle, and an anchor lives from departure to its response, about
-  2 + 16 + 48 + 3 = 69 cycles. This is well inside the pool's 128 anchors.
+  1 + 21 + 48 + 5 = 75 cycles. This is well inside the pool's 128 anchors, two of which departure
+  holds in reserve.
 * A batch ID is held from its allocation until its last response flit is accepted, about the round
   trip plus 4 cycles. The request link sends at most one flit a cycle, so about 52 IDs are in use at
   the 48-cycle round trip, against 192.
@@ -738,10 +789,10 @@ Window
 An entry stays about ``HOLD_TIME + 3`` cycles, because it closes at age ``HOLD_TIME``, leaves 2
 cycles later and is written to its queue one cycle after that. Traffic that merges (the workload's
 four lanes a word) needs about 11 entries at full rate. Traffic without merges needs 4 x 11 = 44
-entries at the default hold time, more than 40. At 40 entries it runs at full rate only because the
-nearly-full rule closes entries early, which requires the window to become nearly full before
-``lsu_req_ready`` falls for window space. The scatter run (32 distinct words to one destination)
-measures this, and its figure is in runs/.
+entries at the default hold time. A smaller window keeps full rate for it only through the
+nearly-full rule, which closes the three oldest rows once fewer than ``WINDOW_ENTRIES/2`` entries are
+free, well before ``lsu_req_ready`` falls for window space. The scatter run (32 distinct words to one
+destination) measures this (see the run records).
 
 CAS rate
 ~~~~~~~~
@@ -749,27 +800,33 @@ CAS rate
 A CAS carries opcode, address, compare value and swap value, 84 bits against a 52-bit slot. It takes
 an aligned slot pair, so a 256-bit flit carries 2 CAS, and the request link carries one flit a cycle.
 CAS traffic therefore runs at 2 a cycle. This limit of the design follows from the required flit width.
-The executor matches it (a CAS pair uses one lane), and so does departure (a CAS anchor is always in
-pool 0 or 2).
+The executor matches it (a CAS pair uses one lane), and so does departure (the two CAS of a block
+start at even indices, so their anchors lie in two different pools).
 
 Departure limit
 ~~~~~~~~~~~~~~~
 
-Departure writes one word per queue macro and one anchor per pool in a cycle, and the anchor pool is
-the word index modulo 4. Entries that leave together must therefore have first words at distinct
-indices modulo 4. Entries for one destination take consecutive indices and leave four a cycle. Entries
-for different destinations leave together only when their queues' write pointers differ modulo 4.
+Departure writes one word per queue macro and one anchor per pool in a cycle. Word ``n`` of
+destination ``d`` goes to macro ``n mod 4`` of queue group ``d mod 4``, and its anchor to pool
+``(n + d) mod 4``. Departure takes the in-order prefix of the head entries whose words go to distinct
+macros and whose anchors go to distinct pools.
 
-This is a limit of this design. In the worst case each head entry goes to another destination and
-the pointers agree modulo 4. Unmerged traffic with distinct words at lane mod 16 destinations is such
-a case. All sixteen pointers advance together, one entry leaves per cycle, and the LSU port runs at
-one lane-op a cycle. For destinations with independent, evenly spread pointers we expect about 2.2
-entries a cycle (1 + 3/4 + 3/8 + 3/32). Merged traffic needs fewer entries and is not limited.
+* Entries for one destination take consecutive indices and leave four a cycle.
+* Destinations that move in step, such as unmerged traffic with distinct words at lane mod 16
+  destinations, keep equal pointers. Four consecutive destinations then lie in four queue groups and
+  four pools, so they also leave four a cycle.
+* For random destinations with independent pointers, two entries collide with a probability of about
+  1/4. Two entries that share a queue macro also share an anchor pool, so the pools decide. We
+  expect about 2.2 entries a cycle (1 + 3/4 + 3/8 + 3/32).
+
+This is a limit of this design. Unmerged traffic to random destinations therefore enters at about 2.2
+lane-ops a cycle. Merged traffic needs fewer entries and is not limited.
 
 Size
 ----
 
-At 40 entries we expect about 66,000 synthesized cells.
+The window grows with ``WINDOW_ENTRIES`` and the rest of the block does not. Each entry costs about
+1,000 synthesized cells. The other parts were estimated before the RTL as follows.
 
 .. list-table::
    :header-rows: 1
@@ -777,8 +834,6 @@ At 40 entries we expect about 66,000 synthesized cells.
 
    * - Part
      - Cells (estimate)
-   * - coalescing window
-     - 30,000
    * - queues and batcher
      - 10,000
    * - home executor
@@ -789,13 +844,12 @@ At 40 entries we expect about 66,000 synthesized cells.
      - 4,000
    * - registers
      - 3,000
-   * - synthesized total
-     - 66,000
 
 Placement adds port buffers (about 1,950), the clock tree (about 1,000) and hold buffers at the
 2,512 driven macro inputs. The requirements give about 79,000 placed cells for the base, 85,000 with
-the drop, and 52,000 at 8 entries. Each entry costs about 800 cells. The placed count is measured at
-the first placement, compared with the 79,000, and recorded in runs/ before ``WINDOW_ENTRIES`` is set.
+the drop, and 52,000 at 8 entries. The window size is chosen at trial synthesis so that the block
+fits these figures and the sign-off limit on synthesized cells. The chosen ``WINDOW_ENTRIES`` and the
+measured cell counts are in the run records.
 
 Final RTL drop
 --------------
