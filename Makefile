@@ -14,7 +14,7 @@ include tools/tools.mk
 FUNC_SDC := constraints/rau_func.sdc
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place cts route final report picture early check-floorplan check-floorplan-bad check-cells \
+.PHONY: bench mutants layout-checks own-checks ci signoff all synth floorplan pdn scan place cts route final report picture early check-floorplan check-floorplan-bad check-cells \
         check-cells-bad equivalence clean FORCE
 all: place
 
@@ -113,3 +113,35 @@ equivalence: $(BUILD)/$(EQUIV_STAGE).v tools/equivalence.sh
 clean:
 	rm -rf $(BUILD)
 FORCE:
+
+# FUNCTION
+JOBS ?= 4
+SIGNOFF_OUT := build/signoff
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/function
+
+include model/murphi/model.mk
+
+# LAYOUT CHECKS
+# A miss of the project's own checks passes only where signoff/pending lists its key.
+layout-checks: final
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def -j $(JOBS) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/layout
+own-checks: final
+	$(MAKE) check-floorplan-bad check-cells-bad open-item-bad
+	$(PYTHON) scripts/open_item.py floorplan $(MAKE) check-floorplan
+	$(PYTHON) scripts/open_item.py cells $(MAKE) check-cells
+	$(PYTHON) scripts/open_item.py equivalence $(MAKE) equivalence EQUIV_STAGE=6_route EQUIV_BUDGET_S=600
+
+# CONTINUOUS INTEGRATION
+ci: mutants layout-checks own-checks
+
+# SIGN-OFF
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+	$(MAKE) own-checks
+open-item-bad: scripts/open_item.py
+	! $(PYTHON) scripts/open_item.py no_such_key false

@@ -34,7 +34,7 @@ Names
    * - Modes
      - ``func``, and ``shift`` (scan shift, both clocks at 100 MHz)
    * - Sizing parameter
-     - ``WINDOW_ENTRIES``, a multiple of 4 from 8 to 48, default 40 in the RTL, set at trial
+     - ``WINDOW_ENTRIES``, a multiple of 4 from 8 to 48, default 32 in the RTL, set at trial
        synthesis (see `Size`_)
    * - Constants
      - Package ``rau_pkg`` holds the opcodes, widths and field positions

@@ -1,6 +1,6 @@
 # OUTLINE
-set core_width 265.5
-set core_height 177.0
+set core_width 258.0
+set core_height 172.0
 
 source flow/settings.tcl
 set build $::env(BUILD)

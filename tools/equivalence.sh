@@ -53,7 +53,7 @@ reset_cycles: 8
 unset_registers: chosen_after_reset
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 1800
+budget_wall_s: ${EQUIV_BUDGET_S:-1800}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB

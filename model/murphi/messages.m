@@ -191,7 +191,7 @@ var
   stray: 0..3;
   epoch: boolean;                           -- reference only, set by the core reset
 
--- HELPERS
+-- FUNCTIONS
 function apply(op: Opcode; old: Value; a: Value; b: Value): Value;
 begin
   if op = ADD then

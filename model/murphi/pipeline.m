@@ -134,7 +134,7 @@ var
   responses: 0..RESPONSE_DEPTH;
   in_pipeline: 0..FLITS;
 
--- WINDOW HELPERS
+-- WINDOW FUNCTIONS
 function in_ring(e: EntryIndex): boolean;
 begin
   return (e + ENTRIES - head) % ENTRIES < count;
@@ -487,7 +487,7 @@ ruleset c0: Choice; c1: Choice; fit: 0..PORTS do
   end;
 end;
 
--- EXECUTOR HELPERS
+-- EXECUTOR FUNCTIONS
 function apply(op: Opcode; old: Value; a: Value; b: Value): Value;
 begin
   if op = ADD then
