@@ -146,6 +146,15 @@ package rau_tb_env_pkg;
     int          last_accept_cycle;
     int          first_flit_cycle;        // first request flit since the bench cleared it, -1 for none
 
+    // waiting time of single words, and the return time of one watched instruction
+    int          word_taken [int];        // cycle each word was taken, index {dest, addr}
+    int          word_limit;              // longest wait from the beat to its flit, 0 for no check
+    int          watch_warp;              // -1 for none
+    int          watch_dest;
+    int          watch_sent;              // cycle of the watched destination's request flit
+    int          watch_limit;
+    int          watch_delay;             // flit to last return beat, -1 until it returns
+
     // throughput window
     int          measure_from;
     int          measure_to;
@@ -398,6 +407,9 @@ package rau_tb_env_pkg;
         inst_mask[id][lane] = 1'b1;
         inst_data[id][lane] = old;
         count_lane_ops++;
+        if (word_limit > 0) begin
+          word_taken[index] = cycle;
+        end
         if (cycle >= measure_from && cycle < measure_to) begin
           measure_lane_ops++;
         end
@@ -507,6 +519,14 @@ package rau_tb_env_pkg;
       end
       inst_beat[id] = beat + 1;
       rsp_open_warp = last ? -1 : warp;
+      if (last && warp == watch_warp && watch_sent >= 0) begin
+        watch_delay = cycle - watch_sent;
+        watch_warp = -1;
+        if (watch_delay > watch_limit) begin
+          fail($sformatf("warp %0d returned %0d cycles after its request flit left, limit %0d", warp, watch_delay,
+                         watch_limit));
+        end
+      end
       if (last) begin
         void'(warp_queue[warp].pop_front());
         open_insts--;
@@ -665,6 +685,26 @@ package rau_tb_env_pkg;
         if (cas_pair[i / 2] && (!valid[i] || slot[SLOT_OPCODE +: 4] != OP_CAS
                                 || slot[SLOT_ADDR +: 16] != partner[SLOT_ADDR +: 16])) begin
           fail($sformatf("slot %0d of a CAS pair is not a CAS of the pair's word", i));
+        end
+      end
+
+      // waiting times
+      if (watch_warp >= 0 && int'(dest) == watch_dest) begin
+        watch_sent = cycle;
+      end
+      if (word_limit > 0) begin
+        for (int i = 0; i < 4; i++) begin
+          logic [51:0] slot;
+          int          index;
+          slot = flit_slot(flit, i);
+          index = int'(dest) * WORDS + int'(slot[SLOT_ADDR +: 16]);
+          if (valid[i] && word_taken.exists(index)) begin
+            if (cycle - word_taken[index] > word_limit) begin
+              fail($sformatf("word %h of SM %0d left %0d cycles after it was taken, limit %0d", slot[SLOT_ADDR +: 16],
+                             dest, cycle - word_taken[index], word_limit));
+            end
+            word_taken.delete(index);
+          end
         end
       end
 
@@ -1419,6 +1459,10 @@ package rau_tb_env_pkg;
       count_accepted_beats = 0;
       count_accepted_insts = 0;
       first_flit_cycle = -1;
+      word_limit = 0;
+      watch_warp = -1;
+      watch_sent = -1;
+      watch_delay = -1;
       measure_from = 32'h7fffffff;
       measure_to = 32'h7fffffff;
       measure_lane_ops = 0;
@@ -1644,7 +1688,48 @@ package rau_tb_env_pkg;
         clear_build();
         push_instruction(rand_below(64), 1'b0, 0, -1, 0, 0, 1'b0);
       end
+      drain(2000, "mixed opcodes");
+      opcode_changes(80);
       finish_phase("opcodes");
+    endtask
+
+    // Every beat meets the open entries of the previous beat's four words with another combinable opcode, in
+    // shuffled slots. Half the changes flip only the lowest opcode bit. No lane-op may merge.
+    task opcode_changes(input int count);
+      int          dest;
+      int          base;
+      int          words [4];
+      logic [3:0]  current [4];
+      logic [31:0] merges_before;
+      logic [31:0] merges_after;
+      dest = remote_dest();
+      base = lsu_addr() & 32'h7ffc;
+      for (int j = 0; j < 4; j++) begin
+        words[j] = base + j;
+        current[j] = 4'(rand_below(6));
+      end
+      read_counter(CNT_MERGES, merges_before);
+      for (int n = 0; n < count; n++) begin
+        clear_build();
+        for (int b = 0; b < 8; b++) begin
+          permute(4);
+          for (int k = 0; k < 4; k++) begin
+            int         j;
+            logic [3:0] opcode;
+            j = order[k];
+            opcode = rand_below(2) == 0 ? current[j] ^ 4'd1 : 4'((int'(current[j]) + 1 + rand_below(5)) % 6);
+            set_lane(4 * b + k, opcode, dest, words[j], random_operand(opcode), rand32());
+            current[j] = opcode;
+          end
+        end
+        push_instruction(rand_below(64), 1'b0, 0, -1, 0, 0, 1'b0);
+      end
+      drain(4000, "opcode changes on open entries");
+      read_counter(CNT_MERGES, merges_after);
+      if (merges_after != merges_before) begin
+        fail($sformatf("%0d lane-ops merged into open entries of another opcode", merges_after - merges_before));
+      end
+      check_memories("opcode changes on open entries");
     endtask
 
     task run_review();
@@ -1724,6 +1809,26 @@ package rau_tb_env_pkg;
                          batch_wait));
         end
       end
+
+      // Words that trickle into each destination, 28 cycles apart, still leave BATCH_WAIT after the oldest
+      // unsent one, although each new word comes before the wait ends.
+      csr_write_reg(CSR_HOLD_TIME, 4);
+      csr_write_reg(CSR_BATCH_WAIT, 32);
+      repeat (8) @(posedge vif.core_clk);
+      word_limit = 4 + 32 + 20;
+      for (int d = 0; d < 16; d++) begin
+        for (int j = 0; j < 3; j++) begin
+          clear_build();
+          set_lane(rand_below(32), OP_ADD, d, lsu_addr(), rand32(), 0);
+          push_instruction(rand_below(64), 1'b0, 0, -1, j == 0 ? 0 : 27, 0, 1'b0);
+        end
+      end
+      drain(2000, "trickled words");
+      word_limit = 0;
+      if (word_taken.size() != 0) begin
+        fail($sformatf("%0d trickled words never left", word_taken.size()));
+        word_taken.delete();
+      end
       csr_write_reg(CSR_HOLD_TIME, 8);
       csr_write_reg(CSR_BATCH_WAIT, 16);
 
@@ -1779,6 +1884,58 @@ package rau_tb_env_pkg;
         extra_latency[slow] = 0;
       end
       check_memories("R3");
+
+      // Walkers work apart. Twelve instructions merge 96 lanes of slot 0 into one entry, so walker 0 follows a list
+      // of 95 records. The next response holds a job for walker 0, which waits for that list, and the one after it
+      // a lane of slot 2, which must not. A lane of slot 1 on a slow link keeps the twelve from returning meanwhile.
+      // Each round fills four job groups, so five rounds put the waiting job in each of the five groups.
+      rsp_ready_pct = 100;
+      csr_write_reg(CSR_HOLD_TIME, 120);
+      for (int round = 0; round < 5; round++) begin
+        int dests [4];
+        int addr;
+        int slow_addr;
+        permute(15);
+        for (int i = 0; i < 4; i++) begin
+          dests[i] = order[i] >= sm_id ? order[i] + 1 : order[i];
+        end
+        addr = lsu_addr();
+        slow_addr = lsu_addr();
+        for (int n = 0; n < 12; n++) begin
+          clear_build();
+          for (int l = 0; l < 32; l += 4) begin
+            set_lane(l, OP_ADD, dests[0], addr, rand32(), 0);
+          end
+          set_lane(1, OP_ADD, dests[3], slow_addr, rand32(), 0);
+          push_instruction(n, 1'b0, 0, -1, 0, 0, 1'b0);
+        end
+        clear_build();
+        set_lane(0, OP_XCHG, dests[1], lsu_addr(), rand32(), 0);
+        push_instruction(41, 1'b0, 0, -1, 0, 0, 1'b0);
+        clear_build();
+        set_lane(2, OP_XCHG, dests[2], lsu_addr(), rand32(), 0);
+        push_instruction(40, 1'b0, 0, -1, 0, 0, 1'b0);
+        extra_latency[dests[1]] = 20;
+        extra_latency[dests[2]] = 40;
+        extra_latency[dests[3]] = 200;
+        watch_dest = dests[2];
+        watch_sent = -1;
+        watch_delay = -1;
+        watch_limit = latency + 40 + 24;         // network, response pins to completion write, one beat out
+        watch_warp = 40;
+        drain(3000, "walkers apart");
+        for (int i = 1; i < 4; i++) begin
+          extra_latency[dests[i]] = 0;
+        end
+        $display("walkers apart: lane of slot 2 returned %0d cycles after its request flit, network %0d", watch_delay,
+                 latency + 40);
+        if (watch_delay < 0) begin
+          fail("walkers apart: the watched lane never returned");
+        end
+        watch_warp = -1;
+      end
+      csr_write_reg(CSR_HOLD_TIME, 8);
+      rsp_ready_pct = 80;
 
       // R4: warp-aggregated atomics and lane mod 16 destinations at full rate
       lsu_traffic(SHAPE_AGGREGATE, cycle + 400, -1, OP_ADD);
@@ -2203,6 +2360,24 @@ package rau_tb_env_pkg;
       end
       set_enable(1'b1);
       finish_phase("enable");
+
+      // LONG GAPS INSIDE AN INSTRUCTION
+      // The first beat's lanes return long before the last beat is offered, while the idle LSU drives random
+      // values, lsu_req_last included. Short instructions ahead of it put the open one in each low slot.
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < n; i++) begin
+          clear_build();
+          set_lane(rand_below(32), OP_ADD, remote_dest(), lsu_addr(), rand32(), 0);
+          push_instruction(rand_below(64), 1'b0, 0, -1, 0, 0, 1'b0);
+        end
+        clear_build();
+        for (int l = 0; l < 8; l++) begin
+          set_lane(l, OP_ADD, remote_dest(), lsu_addr(), rand32(), 0);
+        end
+        push_instruction(rand_below(64), 1'b0, 0, 250, 0, 0, 1'b0);
+        drain(1000, "long gap inside an instruction");
+      end
+      finish_phase("long gaps");
 
       // COMPLETION SLOTS
       // Fifteen slots held by withheld responses: an 8-beat instruction takes the last one whole, the next waits.
