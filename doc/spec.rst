@@ -250,9 +250,11 @@ Walker ``k`` produces only lanes of LSU slot ``k``. It takes the first pending j
 that has one for it, and follows its list in record memory ``k``, one record a cycle (read data gives
 the next index, which is the next read address). It writes ``combine(old, prefix)`` for each record's
 lane into completion memory ``k`` and frees the record. If the anchor's allocating lane has
-``lane[1:0] == k``, walker ``k`` also writes the old value itself for that lane, 2 cycles after it took
-the job. Each walker has a record memory and a completion memory to itself, so the walkers do not
-contend.
+``lane[1:0] == k``, walker ``k`` also writes the old value itself for that lane. This result takes a
+cycle of its own in place of a record read, after the last record of the job's list, and reaches the
+completion memory on the same path as a record's result. Every lane therefore costs its walker exactly
+one cycle, which full rate needs, because each 32-lane instruction gives every walker 8 lanes. Each
+walker has a record memory and a completion memory to itself, so the walkers do not contend.
 
 Contributor records
 ~~~~~~~~~~~~~~~~~~~
@@ -741,7 +743,8 @@ Completion slots
 ~~~~~~~~~~~~~~~~
 
 At full rate a warp instruction enters every 8 cycles, so 16 slots allow a slot to live 128 cycles.
-A slot lives through the steps below.
+A slot lives through the steps below. The figures are the means of the workload run (8 words an
+instruction, 4 lanes a word) at a round trip of 48 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -749,25 +752,33 @@ A slot lives through the steps below.
 
    * - Step
      - Cycles
-   * - beats of the instruction
+   * - first to last beat of the instruction
+     - 7
+   * - last beat to the last request flit on the pins (W1, W2, hold time, departure, queue write,
+       batcher)
+     - 13
+   * - network round trip of the last flit, with the response FIFO
+     - 50
+   * - last response to the last completion write (batch table, anchor, job group, walkers)
+     - 23
+   * - last completion write to the pick by the beat generator
      - 8
-   * - W1 and W2
-     - 2
-   * - hold time, closing and queue write
+   * - 8 beats out and release
      - 11
-   * - queue write to the pins, with the batch wait at most
-     - 21
-   * - network round trip
-     - 48
-   * - response pins to completion write (FIFO, batch table, anchor, job group, walker)
-     - 9
-   * - 8 beats out
-     - 9
    * - total
-     - 108
+     - 112
 
-The total is about 108 of the 128 cycles. The margin of about 20 cycles covers executor splits, long
-walker lists and short stalls of ``lsu_rsp_ready``.
+The hold time overlaps the beats, and full blocks leave without the batch wait. A block left partly
+filled waits up to ``BATCH_WAIT`` more. Two stages run at exactly their capacity at full rate. Each
+walker returns 8 lanes of every instruction at one lane a cycle, and the beat generator streams 8
+beats of every instruction at one beat a cycle. An instruction's lanes therefore queue behind those of
+earlier instructions, for about 14 cycles in the walkers and 8 before the pick. A lost walker cycle
+is never made up, so the walkers must not lose one between jobs.
+
+``lsu_req_ready`` keeps one slot in hand for an instruction of a single beat and is decided from
+registered counts, so a slot can live about 116 cycles before the input stalls. The margin of about
+4 cycles at a round trip of 48 covers executor splits, uneven walker loads and short stalls of
+``lsu_rsp_ready``. The workload run first stalls for slots at a round trip of 54 cycles.
 
 Records, anchors and batch IDs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,6 +35,8 @@ module rau_walker
   logic        record_pending;    // a record read was issued last cycle
   logic [6:0]  record_index;
   logic        walking;
+  logic        alloc_owed;        // the allocator result of the job in progress follows its list
+  logic        alloc_emit;
   logic        alloc_pending;
   logic [31:0] taken_old;
   logic [3:0]  taken_opcode;
@@ -43,17 +45,20 @@ module rau_walker
   logic [31:0] list_old;
   logic [3:0]  list_opcode;
   logic        result_pending;
+  logic        result_alloc;
   logic [31:0] result_prefix;
   logic [3:0]  result_slot;
   logic [4:0]  result_lane;
 
   // LIST WALK
   // The record's next pointer goes straight from the macro output to its read address, so a list costs one
-  // cycle a record. The completion port takes one lane a cycle. An allocator result is written one cycle after
-  // its job is taken and a record result two cycles after its read, so a job with an allocator result may only
-  // start when no record was read in the previous cycle, and no job starts while a list continues.
-  assign walking  = record_pending & rec_rd_data[MR_NEXT_VALID];
-  assign job_take = job_valid & !walking & (!record_pending | !job_alloc);
+  // cycle a record. An allocator result takes a cycle of its own, in place of a read, and reaches the
+  // completion port on the same three-cycle path as a record, so no two results collide and no cycle is lost
+  // between jobs. At full rate a walker has exactly one lane a cycle to return. A job with a list emits its
+  // allocator result in the cycle after its last read.
+  assign walking    = record_pending & rec_rd_data[MR_NEXT_VALID];
+  assign alloc_emit = alloc_owed & !walking;
+  assign job_take   = job_valid & !walking & !alloc_owed;
 
   assign rec_rd_en    = walking | (job_take & job_list);
   assign rec_rd_index = walking ? rec_rd_data[MR_NEXT_PTR +: 7] : job_list_ptr;
@@ -66,12 +71,14 @@ module rau_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       record_pending <= 1'b0;
+      alloc_owed     <= 1'b0;
       alloc_pending  <= 1'b0;
       result_pending <= 1'b0;
     end else begin
       record_pending <= rec_rd_en;
-      alloc_pending  <= job_take & job_alloc;
-      result_pending <= record_pending;
+      alloc_owed     <= (job_take & job_alloc & job_list) | (alloc_owed & walking);
+      alloc_pending  <= (job_take & job_alloc & !job_list) | alloc_emit;
+      result_pending <= record_pending | alloc_pending;
     end
   end
 
@@ -88,12 +95,17 @@ module rau_walker
       taken_slot   <= job_alloc_slot;
       taken_lane   <= job_alloc_lane;
     end
-    list_old    <= taken_old;
-    list_opcode <= taken_opcode;
+    list_old     <= taken_old;
+    list_opcode  <= taken_opcode;
+    result_alloc <= alloc_pending;
     if (record_pending) begin
       result_prefix <= rec_rd_data[MR_PREFIX +: 32];
       result_slot   <= rec_rd_data[MR_SLOT +: 4];
       result_lane   <= rec_rd_data[MR_LANE +: 5];
+    end else if (alloc_pending) begin
+      result_prefix <= taken_old;
+      result_slot   <= taken_slot;
+      result_lane   <= taken_lane;
     end
   end
 
@@ -102,7 +114,7 @@ module rau_walker
     if (rst) begin
       cw_en <= 1'b0;
     end else begin
-      cw_en <= result_pending | alloc_pending;
+      cw_en <= result_pending;
     end
   end
 
@@ -110,14 +122,10 @@ module rau_walker
     if (result_pending) begin
       cw_slot <= result_slot;
       cw_lane <= result_lane;
-      cw_data <= combine(list_opcode, list_old, result_prefix);
-    end else begin
-      cw_slot <= taken_slot;
-      cw_lane <= taken_lane;
-      cw_data <= taken_old;
+      cw_data <= result_alloc ? result_prefix : combine(list_opcode, list_old, result_prefix);
     end
   end
 
-  assign walker_idle = !record_pending & !alloc_pending & !result_pending & !cw_en;
+  assign walker_idle = !record_pending & !alloc_owed & !alloc_pending & !result_pending & !cw_en;
 
 endmodule
