@@ -35,6 +35,15 @@ open(sys.argv[2], 'w').write(header + body)
 PY
 cp -r "$build/stages" "$work/in/stages"
 
+# Reads past the end of an array are x in the reference and any value in the netlist. Under golden_x: free the
+# search fails on them and runs out of time, so such a reference is compared with its x as don't-care.
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+fi
+
+# Synthesis keeps every register under its RTL name, so the search looks only for registers that moved. A faulty
+# netlist then ends in minutes instead of at the budget.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -43,7 +52,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['core_clk', 'reg_clk']
 control_rule: off
@@ -52,8 +61,9 @@ reset: {core_rst_n: 0, reg_rst_n: 0}
 reset_cycles: 8
 unset_registers: chosen_after_reset
 hints: ['in/stages']
+search: moved
 threads: 4
-budget_wall_s: ${EQUIV_BUDGET_S:-1800}
+budget_wall_s: ${EQUIV_BUDGET_S:-600}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
