@@ -79,7 +79,8 @@ First round
        trip.
      - serious
      - 192 batch IDs, three batches in a batch-table row. A batch leaves at a full flit. Full rate is
-       promised for a round trip of at most 48 cycles, with the slot lifetime derived (97 of 128).
+       promised for a round trip of at most 48 cycles. A slot lives 112 of the 128 cycles that 16 slots
+       allow, measured on the workload.
      - ``+test=workload``, ``+test=review`` (48-cycle round trip), the derivation in the
        specification
    * - R9

@@ -6,8 +6,7 @@ read_sdc constraints/rau_func.sdc
 set_kit_rc
 set block [ord::get_db_block]
 
-# The flow times with scan_en free, so that the shift paths get hold repair too.
-unset_case_analysis [get_ports scan_en]
+source flow/scan_timing.tcl
 set_dont_use $flow_dont_use
 
 # MACRO CLOCK PINS OFF THE TREE
@@ -134,7 +133,7 @@ foreach column $column_buffers {
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again with the tree built.
 read_sdc constraints/rau_func.sdc
-unset_case_analysis [get_ports scan_en]
+source flow/scan_timing.tcl
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10

@@ -6,8 +6,7 @@ read_sdc constraints/rau_func.sdc
 set_kit_rc
 set block [ord::get_db_block]
 
-# The flow times with scan_en free, so that it gets a buffer tree and the shift paths get repaired too.
-unset_case_analysis [get_ports scan_en]
+source flow/scan_timing.tcl
 set_dont_use $flow_dont_use
 
 # Synthesis chose the flavours, within the SLVT share. Repairs size cells within their flavour.

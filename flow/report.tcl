@@ -4,13 +4,16 @@ set stage $::env(STAGE)
 read_db $build/$stage.odb
 
 # Behind the clock tree the port budgets follow the tree, and routed stages are extracted.
-if {$stage in {5_cts 6_route}} {
+if {$stage in {5_cts 6_route 7_eco}} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/rau_func.sdc
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 set_kit_rc
-if {$stage eq "6_route"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$stage in {6_route 7_eco}} {
+  read_spef $build/$stage.spef
 } else {
   estimate_parasitics -placement
 }

@@ -6,8 +6,7 @@ read_sdc constraints/rau_func.sdc
 set_propagated_clock [all_clocks]
 set_kit_rc
 
-# The flow times with scan_en free, so that the shift paths keep their hold repair.
-unset_case_analysis [get_ports scan_en]
+source flow/scan_timing.tcl
 set_dont_use $flow_dont_use
 
 # GLOBAL ROUTE
@@ -39,7 +38,10 @@ write_verilog $build/6_route.v
 
 # REPORTS
 set_case_analysis 0 [get_ports scan_en]
+# The timer sees the extracted wires only through a SPEF that is written and read back.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_route.spef
+read_spef $build/6_route.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -22,10 +22,13 @@ def main():
         sys.exit('usage: open_item.py KEY COMMAND...')
     key = sys.argv[1]
     status = subprocess.call(sys.argv[2:])
+    reason = listed(key)
+    if status == 0 and reason is not None:
+        print(f'FAIL  {key}: passes, but signoff/pending still lists it')
+        return 1
     if status == 0:
         print(f'PASS  {key}')
         return 0
-    reason = listed(key)
     if reason is None:
         print(f'FAIL  {key}: exit {status}, and signoff/pending does not list it')
         return 1
