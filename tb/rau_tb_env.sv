@@ -1554,11 +1554,13 @@ package rau_tb_env_pkg;
       end
     endtask
 
+    // Only injected flits count towards the backlog. The block's own flits wait out their crossing in the same queue
+    // and cannot fill the link before they arrive.
     task inject_traffic(input int stop_cycle);
       int word;
       word = 0;
       while (cycle < stop_cycle) begin
-        if (req_rx_queue.size() < 3) begin
+        if (injected_waiting() < 3) begin
           inject_clear();
           for (int i = 0; i < 4; i++) begin
             logic [3:0] opcode;
@@ -1571,6 +1573,17 @@ package rau_tb_env_pkg;
         @(posedge vif.core_clk);
       end
     endtask
+
+    function int injected_waiting();
+      int count;
+      count = 0;
+      foreach (req_rx_queue[i]) begin
+        if (req_rx_queue[i].injected) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
 
     function void print_rate(input string name, input int count);
       $display("FIGURE %s %0.3f", name, real'(count) / real'(measure_to - measure_from));
