@@ -1,7 +1,8 @@
 Runs
 ====
 
-Figures are from the RTL of commit 520e430 (``WINDOW_ENTRIES`` 32) unless a row says otherwise.
+Each row names the commit of the RTL and flow it ran on. Slack is at the slow corner in ``func`` mode,
+hold the worst of both corners, unless a cell says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -30,19 +31,44 @@ Figures are from the RTL of commit 520e430 (``WINDOW_ENTRIES`` 32) unless a row 
      - not read
      - not run
      - 131,189 placed
-   * - flow, 32 entries, 265.5 x 177 um core
+   * - flow, 32 entries, 265.5 x 177 um core (commit 520e430)
      - GDS
-     - -42.9 placed, +11.5 after tree, -124 routed estimate
-     - -1.60 routed
-     - +5.8 routed
+     - -42.9 placed, +11.5 after tree
+     - -1.60 (see note)
+     - +5.8
      - not read
      - 0
      - 107,280 synthesized
+   * - flow, 258 x 172 um core, no ECO (RTL of commit d58a415)
+     - GDS
+     - -82.3 placed, +7.4 after tree; sign-off -4.8
+     - -5.82 placed; sign-off -0.005
+     - +9.0 after tree; sign-off +3.3
+     - none left
+     - 0
+     - 107,248 synthesized
+   * - flow with ECO stage, walker fix (RTL of commit d100a64)
+     - GDS
+     - -75.8 placed, +5.3 after tree, +16.9 routed; sign-off in :doc:`closure`
+     - -14.86 placed, 0 routed
+     - +9.3 after tree, +7.8 after ECO
+     - none left
+     - 0
+     - 106,316 synthesized, 133,122 placed
+
+Note. The routed slack of -124 ps that the 265.5 x 177 um run printed was not a measurement. The
+router's timer sees extracted wires only once a SPEF is written and read back, which that flow did
+not do, so the number came from stale estimates. The flow now reads the SPEF back, and its routed
+slack lies within 1 ps of sign-off's on the same layout (-5.3 against -4.8 ps).
 
 Window size. Synthesis gave about 1,000 cells an entry on top of about 74,500 for the rest, so
 even 8 entries (82,524 cells) lies above the plan's 79,000 placed. The bench measured 1.0, 1.8,
 2.4 and 4.0 lane-ops a cycle on the single-destination scatter at 8, 16, 24 and 32 entries, and
 40 entries (117,067 cells) exceeds what one sign-off level fits. We set 32.
 
-Not yet run: the whole sign-off, coverage, gate-level runs, and the flow on the final
-258 x 172 um outline, whose placement was started when this record was written.
+Records
+-------
+
+.. toctree::
+
+   closure
