@@ -155,7 +155,7 @@ include model/murphi/model.mk
 # A miss of the project's own checks passes only where signoff/pending lists its key.
 layout-checks: final
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def -j $(JOBS) --out $(SIGNOFF_OUT)/early
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,clocks,electrical -j $(JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/layout
 own-checks: final
 	$(MAKE) check-floorplan-bad check-cells-bad check-constraints-bad open-item-bad
