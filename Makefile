@@ -15,7 +15,7 @@ FUNC_SDC := constraints/rau_func.sdc
 SETTINGS := flow/settings.tcl
 
 .PHONY: bench mutants layout-checks own-checks ci signoff all synth floorplan pdn scan place cts route eco final report picture early check-floorplan check-floorplan-bad check-cells \
-        check-cells-bad check-constraints check-constraints-bad equivalence equivalence-bad clean FORCE
+        check-cells-bad check-constraints check-constraints-bad check-clocks check-clocks-bad equivalence equivalence-bad clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -121,6 +121,12 @@ check-constraints: $(BUILD)/final.gds flow/check_constraints.tcl
 	$(call check_constraints,shift,constraints/rau_shift.sdc,$(BUILD)/final.def)
 check-constraints-bad: $(BUILD)/final.gds flow/check_constraints.tcl
 	! $(call check_constraints,bad,tests/cases/sdc_clocks_only.sdc,$(BUILD)/final.def)
+# Clock pin slew and the latency of the registers on port paths, on the routed design, stand in for sign-off's
+# clocks check (see signoff/pending). The placed design, which has no clock tree, is the bad case.
+check-clocks: $(BUILD)/final.gds flow/check_clocks.tcl
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/7_eco.spef $(call layout,$(BUILD),flow/check_clocks.tcl,$(BUILD)/clocks.log)
+check-clocks-bad: $(BUILD)/4_place.odb flow/check_clocks.tcl
+	! DEF=$(BUILD)/4_place.def $(call layout,$(BUILD),flow/check_clocks.tcl,$(BUILD)/clocks_bad.log)
 EQUIV_STAGE ?= 4_place
 $(BUILD)/4_place.v $(BUILD)/4_place.def: $(BUILD)/4_place.odb
 $(BUILD)/6_route.v $(BUILD)/6_route.def: $(BUILD)/6_route.odb
@@ -158,8 +164,8 @@ layout-checks: final
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/layout
 own-checks: final
-	$(MAKE) check-floorplan-bad check-cells-bad check-constraints-bad open-item-bad
-	$(MAKE) check-constraints
+	$(MAKE) check-floorplan-bad check-cells-bad check-constraints-bad check-clocks-bad open-item-bad
+	$(MAKE) check-constraints check-clocks
 	$(PYTHON) scripts/open_item.py floorplan $(MAKE) check-floorplan
 	$(PYTHON) scripts/open_item.py cells $(MAKE) check-cells
 	$(PYTHON) scripts/open_item.py equivalence $(MAKE) equivalence EQUIV_STAGE=7_eco EQUIV_BUDGET_S=600

@@ -32,7 +32,9 @@ The runs and their records are in `runs/`.
   within its time-out on this design's 1,950 ports, and its clocks check waits on the same session.
   These are listed in `signoff/pending` with reasons starting 'tool:'. The constraint checks pass in
   the `--early` run, and `make check-constraints` runs the timer's setup check on the routed design
-  in both modes in their place. The clocks check has no stand-in yet.
+  in both modes in their place. `make check-clocks` holds clock pin slew (50.3 ps, limit 60) and the
+  latency of the 1,766 port-path registers (within 23.4 ps of the mean, limit 30) in place of the
+  clocks check.
 - Not yet run: the whole sign-off (IR drop, DRC and LVS decks, power, gate-level and scan-shift
   simulation, coverage, structure, crossings), and the final RTL drop with FP16x2/BF16x2 add.
 - The locked limit `cells = 170000` does not state the requirements' figure of about 85,000 placed
