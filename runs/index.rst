@@ -14,6 +14,7 @@ hold the worst of both corners, unless a cell says otherwise.
      - hold (ps)
      - overflow
      - DRC
+     - area (um2)
      - cells
    * - trial synthesis, 8/16/24/40 entries (commit 9cf2273)
      - synthesis
@@ -22,6 +23,7 @@ hold the worst of both corners, unless a cell says otherwise.
      - n/a
      - n/a
      - n/a
+     - not recorded
      - 82,524 / 90,518 / 97,495 / 117,067
    * - first flow, 40 entries, 244 x 164 um die
      - placement
@@ -30,6 +32,7 @@ hold the worst of both corners, unless a cell says otherwise.
      - -14.5
      - not read
      - not run
+     - not recorded
      - 131,189 placed
    * - flow, 32 entries, 265.5 x 177 um core (commit 520e430)
      - GDS
@@ -38,6 +41,7 @@ hold the worst of both corners, unless a cell says otherwise.
      - +5.8
      - not read
      - 0
+     - 22,955 synthesized
      - 107,280 synthesized
    * - flow, 258 x 172 um core, no ECO (RTL of commit d58a415)
      - GDS
@@ -46,14 +50,16 @@ hold the worst of both corners, unless a cell says otherwise.
      - +9.0 after tree; sign-off +3.3
      - none left
      - 0
+     - 25,771 placed, 27,232 routed
      - 107,248 synthesized
    * - flow with ECO stage, walker fix (RTL of commit d100a64)
      - GDS
-     - -75.8 placed, +5.3 after tree, +16.9 routed; sign-off in :doc:`closure`
+     - -75.8 placed, +5.3 after tree, +16.9 routed; sign-off +24.5
      - -14.86 placed, 0 routed
-     - +9.3 after tree, +7.8 after ECO
+     - +9.3 after tree, +7.8 after ECO; sign-off +7.4
      - none left
      - 0
+     - 22,929 synthesized, 25,742 placed, 27,226 after ECO
      - 106,316 synthesized, 133,122 placed
 
 Note. The routed slack of -124 ps that the 265.5 x 177 um run printed was not a measurement. The
@@ -72,3 +78,4 @@ Records
 .. toctree::
 
    closure
+   signoff_slack
