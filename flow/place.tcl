@@ -117,6 +117,10 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 
+# Synthesis sized the high-fanout selects and enables by fan-out alone, so their nets are buffered and sized again
+# for slack once the cells have places.
+repair_timing -setup -setup_margin 0
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
