@@ -9,13 +9,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1, M7 straps that drop to them, and the M8/M9 mesh that the bumps feed.
+# Rails on M1 and M2, M7 straps that drop to them, and the M8/M9 mesh that the bumps feed.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.6
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
-add_pdn_connect -grid core -layers {M1 M7}
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# The block draws about 0.3 W, 7 W/mm2. With single 1.6 um straps on M8 and M9 the static drop read 19%, most of it
+# along M8 and M9 between the bumps. Straps are at most 2 um wide there, so M8 is filled with straps at a 6.25 um
+# pitch, each rail's M9 strap is a bundle of four under its bumps, and the M7 straps stand twice as dense.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 1.6
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0
+foreach offset {4.0 7.0 10.0 13.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
+}
+# The straps drop to the M2 rails, since V1 cuts in the stacks broke the V1 corner spacing rule. The V6 cuts of
+# the stacks stand 34 nm apart at the default pitch, and the via spacing rule wants 45.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 # V8 cuts at the default pitch fail the GDS wire check.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
