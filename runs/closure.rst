@@ -74,21 +74,129 @@ violation in any of these runs.
 Placement
 ---------
 
-At placement the slow corner reads -75.8 ps with ideal clocks (TNS -14.9 ns, RTL of d100a64), short of
-the -48 ps aim for this stage. The worst paths run from the return unit's job groups to the walkers'
-``taken_old`` registers, about 25 levels with a fanout of 39 at the end, and from the window's
-``w2_update`` to its record write data. Both are being restructured in the RTL. The tree and its
-repair bring setup to +5.3 ps.
+Without timing repair at placement the slow corner read -75.8 ps with ideal clocks (TNS -14.9 ns, RTL
+of d100a64), short of the -48 ps aim for this stage. The worst paths ran from the return unit's job
+groups to the walkers' ``taken_old`` registers, about 25 levels with a fanout of 39 at the end, from the
+window's ``w2_update`` to its record write data, and through the departure loop. About 100 to 150 ps of
+each was weak buffering of high-fanout selects and enables, which synthesis sizes by fan-out alone.
+
+We tried both remedies. An RTL restructuring of these paths (one-hot job selection in the return unit,
+a parallel-prefix combine in the window, split event counters, per-slot departure banks) reached
+-69.5 ps without placement repair. A change of 0.001 in placement density moved the same paths by 20 to
+50 ps, as much as that gain, so we did not take it. Timing repair after placement (``repair_timing``
+after ``repair_design`` in ``flow/place.tcl``) brings the placed slack to +9.7 ps with no negative
+slack, at the same 54.0% utilisation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - WNS (ps)
+     - TNS (ns)
+     - after tree (ps)
+     - routed, after ECO (ps)
+     - hold after ECO (ps)
+   * - no timing repair
+     - -75.8
+     - -14.86
+     - +5.3
+     - +16.9
+     - +7.8
+   * - with timing repair
+     - +9.7
+     - 0
+     - -0.7
+     - +14.9
+     - +7.4
+
+Both runs use the RTL of d100a64. Figures are the flow's own.
 
 Sign-off
 --------
 
-The routed layout of d100a64 was run through sign-off's slack, clocks and electrical checks. Its
-report lines are in :doc:`signoff_slack`.
+The routed layout of d100a64 (placement without timing repair, first power grid) went through every
+sign-off check but the four that wait on the per-port audit session (sdc, constrained, exceptions,
+clocks), in one run with 4 threads of about 45 minutes:
 
-Not run on this layout: the whole sign-off, IR drop, DRC and LVS decks, the gate-level and scan-shift
-simulations, and coverage. Sign-off's audit of the constraints on the routed layout (sdc, constrained,
-exceptions) does not finish: it traces each of the 1,950 ports in a timing search of its own, about 15
-ports a minute, and stopped at its 60-minute time-out in CI. The same checks pass in the ``--early``
-run on the placed design (390 s), and ``make check-constraints`` runs the timer's setup check on the
-routed design in both modes.
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed, 82 s
+           fail constant_output: 66 constant outputs not listed under [[allow]] ...
+           fail unread_input: 106 unread inputs not listed under [[allow]] ...
+   PASS  coverage     3 of 3 items passed, 138 s
+   PASS  crossings    5 of 5 items passed, 213 s
+   PASS  lvs          7 of 7 items passed, 444 s
+   PASS  equiv        6 of 6 items passed, 914 s
+   PASS  rtl          7 of 7 items passed, 1309 s
+   PASS  slack        42 of 42 items passed, 1394 s
+   PASS  routing      6 of 6 items passed, 1748 s
+   PASS  power        4 of 4 items passed, 2094 s
+   PASS  gatesim      20 of 20 items passed, 2243 s
+   FAIL  ir           0 of 2 items passed, 2243 s
+           fail drop/VDD: 12.242 % (at most 3), 85.7 mV at u_queues.u_queue_9.u_macro (167.34, 44.16)
+           fail drop/VSS: 9.9947 % (at most 3), 70 mV at u_queues.u_queue_15.u_macro (182.98, 100.32)
+   FAIL  drc          3 of 5 items passed, 2524 s
+           fail rule/V1.S.3: 82 of 'Min. corner-to-corner spacing between two V1 instances ...
+           fail rule/V6.S.1-2-3: 20117 of 'Min. spacing between V6 : 45nm' ...
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+
+Lock, design, bench, size, placement, grid, macros, electrical, parasitics and corners passed too.
+
+Structure. The constant outputs are the zero header bits of both flit formats, and the unread inputs
+are the write-data bits above the register fields and the received header fields that the block does
+not need. Each group is now listed under ``[[allow]]`` in the sign-off configuration with its reason.
+
+Drop. Power came to 309 mW, about 7 W/mm2, of which sign-off gives 257 mW to the 32 register files
+(their Liberty power and the specification's 2 and 3 mW each). Fed at the five M9 pin shapes the drop was 12% and 10%.
+With the bumps of the specification (each rail every 50 um, spread over 16 um pads) as sources it read
+19% and 20%, most of it along the single 1.6 um M8 and M9 straps between bumps: a back-of-envelope
+sum of the strap drops gave about 50 mV. The grid now fills M8 with 2 um straps at a 6.25 um pitch,
+bundles four 2 um M9 straps under each rail's bumps, and doubles the M7 straps to a 5.4 um pitch.
+
+DRC. The V6 spacing markers were the default via arrays of the rail-to-M7 stacks. A cut pitch of
+80 nm cleared them. The V1 corner markers sat in the same stacks, at the M1 rails, and moved rather
+than cleared with the new pitch (90 markers). Rails on M2 as well, joined to M1 along their length,
+with the stacks landing on M2, cleared them: the DRC check then passed on that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - drop VDD
+     - drop VSS
+     - DRC
+     - routed setup, sign-off (ps)
+   * - first grid, pin sources
+     - 12.2%
+     - 10.0%
+     - V1, V6 markers
+     - +24.5
+   * - first grid, bump sources
+     - 19.2%
+     - 20.4%
+     - not run
+     - +23.0
+   * - M7 5.4 um, M8 filled, M9 bundles, V6 cut pitch
+     - 3.55%
+     - 4.36%
+     - 90 V1 markers
+     - +24.1
+   * - as above, with M2 rails
+     - 2.88%
+     - 4.35%
+     - pass
+     - +23.1
+
+Power, drop and routed slack are from sign-off runs with ``--only`` on each layout (RTL of d100a64,
+placement with timing repair from the second row on).
+
+On the last grid the worst VSS drop, 30.4 mV, lies at the queue macros in the south-east, where the
+register files' current enters at their M4 pins through the macro grid. Wider and denser macro straps
+(M5 0.216 um at 1.08 um, M6 and M7 0.544 um) left too few tracks for the signals that cross the
+macros, and global routing ended with overflow (up to 153% near (153.9, 82.1) um). Wider M5 and M6
+straps at the old pitch routed, but left one pin over the slew limit, so that grid was not taken. The
+VSS drop stays open.
+
+Placement with timing repair on this grid reads -6.1 ps (TNS -0.01 ns) at the slow corner. Sign-off
+on the routed layout: setup +23.1 ps (func, SS), hold +8.1 ps (FF), electrical and routing pass.

@@ -62,6 +62,10 @@ hold the worst of both corners, unless a cell says otherwise.
      - 22,929 synthesized, 25,742 placed, 27,226 after ECO
      - 106,316 synthesized, 133,122 placed
 
+Run on the final grid (RTL of d100a64, flow of commit fc5569c): placed -6.1 ps (TNS -0.01 ns) with
+timing repair at placement, sign-off setup +23.1 ps and hold +8.1 ps on the routed layout, router DRC
+0, 134,880 placed cells (SLVT 0.8%), 25,737 um2 placed. Its sign-off results are in :doc:`closure`.
+
 Note. The routed slack of -124 ps that the 265.5 x 177 um run printed was not a measurement. The
 router's timer sees extracted wires only once a SPEF is written and read back, which that flow did
 not do, so the number came from stale estimates. The flow now reads the SPEF back, and its routed

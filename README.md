@@ -7,38 +7,46 @@ with 32 register-file macros. The specification is in `doc/`. **The design is no
 
 ![routed layout](runs/route.png)
 
-Figures below are from the RTL and flow of commit cafd3ed unless the run column says otherwise.
-The runs and their records are in `runs/`.
+Figures below are from the RTL of commit d100a64 with the flow of commit fc5569c, measured by
+sign-off runs with `--only` on that layout unless the run column says otherwise. The runs and
+their records are in `runs/` (`runs/closure.rst` has the sign-off lines).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, routed | 952 ps, slack at least 0 | setup +24.5 ps (func, SS), every mode and corner passes | sign-off slack, RTL d100a64, `runs/signoff_slack.rst` |
-| clock, placed | WNS no worse than -48 ps | -75.8 ps (TNS -14.9 ns), ideal clocks | flow, placement stage |
-| hold, routed | at least 0 | +7.4 ps (FF) | sign-off slack, RTL d100a64 |
-| slew, capacitance | Liberty and SDC limits | pass | sign-off electrical, RTL d100a64 |
-| lane-ops in per cycle | 4.0 | 4.000 (workload), 4.000 (scatter) | `make bench` |
-| lanes executed per cycle | 4.0 | 4.000 (workload) | `make bench` |
-| placed cells | about 79,000 (base) | 133,122 placed, 106,316 synthesized | flow |
-| utilisation | 54% of the rows | 54.0% | `make check-floorplan` |
+| clock, routed | 952 ps, slack at least 0 | setup +23.1 ps (func, SS); every mode and corner passes | sign-off slack |
+| hold, routed | at least 0 | +8.1 ps (FF) | sign-off slack |
+| clock, placed | WNS no worse than -48 ps | -6.1 ps (TNS -0.01 ns), ideal clocks | flow, placement stage |
+| slew, capacitance | Liberty and SDC limits | pass | sign-off electrical |
+| static drop | at most 3% a rail | VDD 2.88%, VSS 4.35% (open) | sign-off power, ir (309 mW) |
+| DRC | no marker | pass | sign-off drc |
 | router DRC, antenna | 0 | 0, 0 | flow, route and ECO stages |
-| mutants | 85% all, 70% control | 29 of 30, 19 of 20 | `make mutants` (commit 867efde) |
-| equivalence, routed netlist to RTL | proved | proved in 56 s | `make equivalence EQUIV_STAGE=7_eco` |
+| lane-ops in per cycle | 4.0 | 4.000 (workload), 4.000 (scatter) | `make bench`, commit cafd3ed |
+| lanes executed per cycle | 4.0 | 4.000 (workload) | `make bench`, commit cafd3ed |
+| mutants | 85% all, 70% control | 29 of 30, 19 of 20 | `make mutants`, commit cafd3ed |
+| equivalence, routed netlist to RTL | proved | proved in under a minute | `make equivalence EQUIV_STAGE=7_eco` |
+| placed cells | about 79,000 (base) | 134,880 placed, 106,316 synthesized | flow |
+| utilisation | 54% of the rows | 54.0% | `make check-floorplan` |
+
+A whole sign-off run on the routed layout of the RTL of d100a64 with the flow of commit ccae6be (first power grid) passed
+lock, design, bench, coverage, size, placement, grid, macros, crossings, lvs, equiv, rtl,
+electrical, parasitics, slack, corners, routing, power, gatesim and goals. Structure, drop and DRC
+failed there; the allowances and the new grid above answer structure and DRC, and halve the drop.
 
 ## Open
 
-- Placed slack misses its -48 ps aim. The worst paths (return-unit job select to the walkers,
-  window update to record data) are being restructured in the RTL.
+- Static drop on VSS is 4.35% against 3%, at the south-east queue macros, whose current enters at
+  their M4 pins. Denser macro straps overflowed global routing.
 - Sign-off's constraint audit on the routed layout (sdc, constrained, exceptions) does not finish
-  within its time-out on this design's 1,950 ports, and its clocks check waits on the same session.
-  These are listed in `signoff/pending` with reasons starting 'tool:'. The constraint checks pass in
-  the `--early` run, and `make check-constraints` runs the timer's setup check on the routed design
-  in both modes in their place. `make check-clocks` holds clock pin slew (50.3 ps, limit 60) and the
-  latency of the 1,766 port-path registers (within 23.4 ps of the mean, limit 30) in place of the
-  clocks check.
-- Not yet run: the whole sign-off (IR drop, DRC and LVS decks, power, gate-level and scan-shift
-  simulation, coverage, structure, crossings), and the final RTL drop with FP16x2/BF16x2 add.
+  within its time-out on this design's 1,950 ports, and its clocks check and the record of a whole
+  run wait on the same session. These are listed in `signoff/pending` with reasons starting
+  'tool:'. The constraint checks pass in the `--early` run, and `make check-constraints` runs the
+  timer's setup check on the routed design in both modes in their place. `make check-clocks` holds
+  clock pin slew (limit 60 ps) and the latency of the port-path registers (within 30 ps of the
+  mean) in place of the clocks check.
+- Not yet run: the final RTL drop with FP16x2/BF16x2 add, and a whole sign-off run on the final
+  grid.
 - The locked limit `cells = 170000` does not state the requirements' figure of about 85,000 placed
-  cells. The design is at 133,122 placed.
+  cells. The design is at 134,880 placed.
 
 ## Use
 
