@@ -145,7 +145,8 @@ Lock, design, bench, size, placement, grid, macros, electrical, parasitics and c
 
 Structure. The constant outputs are the zero header bits of both flit formats, and the unread inputs
 are the write-data bits above the register fields and the received header fields that the block does
-not need. Each group is now listed under ``[[allow]]`` in the sign-off configuration with its reason.
+not need. Each group is now listed under ``[[allow]]`` in the sign-off configuration with its reason, and the structure check
+passes on the final grid's layout (7 of 7 items).
 
 Drop. Power came to 309 mW, about 7 W/mm2, of which sign-off gives 257 mW to the 32 register files
 (their Liberty power and the specification's 2 and 3 mW each). Fed at the five M9 pin shapes the drop was 12% and 10%.
