@@ -714,7 +714,7 @@ Resets at the ports
 
 Each reset pin is asserted asynchronously. It reaches the logic of its domain through a reset
 synchroniser and one more flop, so the logic is reset at the second rising edge of the domain's clock
-after the pin falls. We call that edge the reset edge. Where the pin falls just before the first rising
+after the pin falls. That edge is the reset edge. Where the pin falls just before the first rising
 edge (within the synchroniser's clear-to-output time and a flop's setup time), the reset edge may be the
 third. The reset is in effect from just after the reset edge, and the outputs then hold their reset
 values.

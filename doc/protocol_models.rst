@@ -237,7 +237,7 @@ RAUs of a cluster and the crossbar together, so no flit or credit of the old
 state survives, and the contract allows no core reset of one SM alone. ``make
 model-bugs`` keeps the run as ``single_sm_reset``, an expected counterexample.
 
-We considered a reset epoch instead and did not take it, because the cluster
+A reset epoch was considered instead and not taken, because the cluster
 reset is the contract. Software would write a new epoch after every core
 reset, the request header would carry it in its unused bits, the executor
 would copy it into the response, and the return path would drop a response

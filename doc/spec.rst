@@ -586,8 +586,8 @@ A core reset of one SM alone cannot be used in operation. Flits and credits of t
 survive in the crossbar, and the message model shows a stale response completing a new batch that
 reuses its batch ID. ``core_rst_n`` is therefore one cluster reset for all 16 RAUs and the cluster's
 crossbar, held at least the minimum length. The in-flight vector still drops a response for a batch
-that is not in flight. We considered a reset epoch carried in the flit headers instead and did not
-take it, because the cluster reset is the contract.
+that is not in flight. A reset epoch carried in the flit headers was considered instead and not
+taken, because the cluster reset is the contract.
 
 Floorplan
 ---------
@@ -732,7 +732,7 @@ Outline
 ~~~~~~~
 
 The outline follows from 54% placement utilisation of the base revision and was locked at RTL freeze.
-We define placement utilisation as the area of the placed standard cells and tap cells over the area of
+Placement utilisation is the area of the placed standard cells and tap cells over the area of
 the rows. The rows cover the core less the macros, their halos and the channels too narrow for a row.
 With ``C`` the cell area of the placed base and ``M`` the core area that the macro columns take,
 
@@ -840,7 +840,7 @@ The register port crossings and the reset inputs are bounded by a maximum delay 
 Throughput and capacity
 -----------------------
 
-We sustain 4 lane-ops in and 4 executed per cycle for every opcode but CAS, to one destination or to
+The unit sustains 4 lane-ops in and 4 executed per cycle for every opcode but CAS, to one destination or to
 several whose queue macros and anchor pools do not collide at departure (see `Departure limit`_),
 when the network round trip (request flit out to response flit in) is at most 48 cycles. The
 workload run states its traffic and latency and prints ``FIGURE lane_ops_in_per_cycle`` and
@@ -934,8 +934,8 @@ macros and whose anchors go to distinct pools.
   destinations, keep equal pointers. Four consecutive destinations then lie in four queue groups and
   four pools, so they also leave four a cycle.
 * For random destinations with independent pointers, two entries collide with a probability of about
-  1/4. Two entries that share a queue macro also share an anchor pool, so the pools decide. We
-  expect about 2.2 entries a cycle (1 + 3/4 + 3/8 + 3/32).
+  1/4. Two entries that share a queue macro also share an anchor pool, so the pools decide. The
+  expectation is about 2.2 entries a cycle (1 + 3/4 + 3/8 + 3/32).
 
 This is a limit of this design. Unmerged traffic to random destinations therefore enters at about 2.2
 lane-ops a cycle. Merged traffic needs fewer entries and is not limited.
@@ -1284,7 +1284,7 @@ returns 0x3C00BC00.
 Drop executor pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The FP add cannot fit in the one compute stage of the base. We count it in ASAP7 gate levels, each a
+The FP add cannot fit in the one compute stage of the base. It is counted in ASAP7 gate levels, each a
 simple or an AND-OR gate, for one half. The two halves and the two formats run side by side, so the
 depth is that of one half.
 
@@ -1324,10 +1324,10 @@ depth is that of one half.
      - 2
 
 That is 38 levels. From the base's timing at the slow corner, a gate with its usual load takes 30 to
-50 ps there, and we count 40 ps a level with the buffers. The cycle leaves 807 ps of logic and wire.
+50 ps there, and the count takes 40 ps a level with the buffers. The cycle leaves 807 ps of logic and wire.
 That is 952 ps less 30 ps of setup uncertainty, about 50 ps of clock-to-output and 25 ps of setup
 (847 ps), divided by 1.05 for the 5% derate (see `Budgets at the slow corner`_). At 40 ps a level
-the add takes 1,520 ps and needs two stages. We put the boundary after the significand add rather
+the add takes 1,520 ps and needs two stages. The boundary goes after the significand add rather
 than before it, because the add would otherwise give stage 2 about 23 levels.
 
 .. list-table::
@@ -1356,7 +1356,7 @@ than before it, because the add would otherwise give stage 2 about 23 levels.
 
 Trial synthesis times against the same constraints, with wires longer than its estimate, and the
 base's executor keeps 4 ps there. Stage 1 matches the count. Stage 2 has fewer levels but is the
-longer stage, so its levels are slower than the count assumes, and we take the trial's figures over
+longer stage, so its levels are slower than the count assumes, and the trial's figures stand over
 the count. Neither stage fits the cycle before placement.
 
 The boundary holds per half the 15-bit sum, the 8-bit exponent of the larger operand, its sign, whether
@@ -1409,7 +1409,7 @@ opcode writing in ``c+6``. Read data in ``c+2`` and the write in ``c+6`` are the
 is still inside the SM's bound but uses all of it. The FP add then needs its old value three cycles
 before its write, so an FP lane-op waits two cycles after a lane-op on its word where it now waits
 one, a run of FP lane-ops on one word executes at one every three cycles, and forwarding covers six
-ages. The response also leaves one cycle later again. We do not take the third stage unless the
+ages. The response also leaves one cycle later again. The third stage is not taken unless the
 routed figures ask for it.
 
 Drop forwarding and issue
@@ -1459,7 +1459,7 @@ crossbar returns each credit within about 4 cycles.
 Drop size
 ~~~~~~~~~
 
-We expected about 8,000 cells, 7.5% of the base's 106,910 synthesised cells, for eight half adders of
+The estimate was about 8,000 cells, 7.5% of the base's 106,910 synthesised cells, for eight half adders of
 about 700 cells, the flops at the stage boundary, and the fifth age of forwarding with its compares.
 Trial synthesis of the drop (the base's synthesis script on a copy with the drop's patches applied)
 gave the figures below. They are by ideal clocks and estimated wires, before placement.
@@ -1493,7 +1493,7 @@ The latest path of both is a scratchpad port flop to its pin. The FP stages miss
 executor alone (see `Drop executor pipeline`_). The drop places at about 58% of the base's rows.
 
 The drop's 114,904 cells lie about 4,900 (4.5%) above the about 110,000 synthesized cells that one
-sign-off level fits on ASAP7. The requirements allow a smaller window in that case. We
-keep ``WINDOW_ENTRIES`` at 32 in both revisions, because 32 is the smallest window that meets four
+sign-off level fits on ASAP7. The requirements allow a smaller window in that case.
+``WINDOW_ENTRIES`` stays at 32 in both revisions, because 32 is the smallest window that meets four
 lane-ops a cycle (see `Size`_). The drop's sign-off instead runs with more patience, at least the
 base's 4, and the window changes only if that run shows that sign-off cannot finish.

@@ -125,7 +125,7 @@ foreach clock {core_clk reg_clk} {
 }
 verdict [expr {[llength $strays] == 0}] "clock tree: [llength $tree_pins] pins, [llength $sinks] of them clock pins of registers and macros, [llength $strays] other loads[expr {[llength $strays] ? " ([lindex $strays 0])" : ""}]"
 
-# Slew at every pin of the tree, the rising or falling one whichever is greater. Our own limit holds at the clock pins
+# Slew at every pin of the tree, the rising or falling one whichever is greater. The project's own limit holds at the clock pins
 # of registers, gates and macros. The timer's limits, from the SDC's clock-path limit and the Liberty limits, hold at
 # every pin.
 set slews [open $::env(REPORT).slews w]

@@ -80,10 +80,10 @@ groups to the walkers' ``taken_old`` registers, about 25 levels with a fanout of
 window's ``w2_update`` to its record write data, and through the departure loop. About 100 to 150 ps of
 each was weak buffering of high-fanout selects and enables, which synthesis sizes by fan-out alone.
 
-We tried both remedies. An RTL restructuring of these paths (one-hot job selection in the return unit,
+Both remedies were tried. An RTL restructuring of these paths (one-hot job selection in the return unit,
 a parallel-prefix combine in the window, split event counters, per-slot departure banks) reached
 -69.5 ps without placement repair. A change of 0.001 in placement density moved the same paths by 20 to
-50 ps, as much as that gain, so we did not take it. Timing repair after placement (``repair_timing``
+50 ps, as much as that gain, so it was not taken. Timing repair after placement (``repair_timing``
 after ``repair_design`` in ``flow/place.tcl``) brings the placed slack to +9.7 ps with no negative
 slack, at the same 54.0% utilisation.
 
@@ -266,7 +266,7 @@ and their rows left ``signoff/pending``.
 
 Power and drop. The activity run builds the final netlist with a sampling call on every net. That
 build failed the workload, and also the opcodes and mixed runs and the workload from random starts,
-when we ran its binary again. The same netlist passed all 20 gatesim runs of this sign-off run, the
-workload among them, and the equiv check proved it equal to the RTL. We did not find the cause inside
+when its binary was run again. The same netlist passed all 20 gatesim runs of this sign-off run, the
+workload among them, and the equiv check proved it equal to the RTL. The cause was not found inside
 the sampled build, and list power and ir as 'tool:' rows. The figures on this grid come from the
 RTL of d100a64 (second table above).

@@ -1,7 +1,7 @@
 The drop on the base's floorplan
 ================================
 
-The final RTL drop adds FP16x2 and BF16x2 add to the executor lanes. We build it as an ECO of the base:
+The final RTL drop adds FP16x2 and BF16x2 add to the executor lanes. It is built as an ECO of the base:
 ``make drop-final`` copies the sources to ``build/drop/src``, applies the patches of ``eco/`` and runs the
 base's stages in ``build/drop``. Only the floorplan stage differs. It reads the base's floorplan DEF for die,
 rows, tracks, pins, keep-outs and macros, and places the same taps. The grid and every later stage are the
@@ -69,7 +69,7 @@ The whole sign-off of the drop follows below.
 Whole sign-off of the drop
 --------------------------
 
-We ran ``make signoff-drop JOBS=3`` in a fresh clone of commit ca193a7 (RTL of commit 9bbfb43 with the patches of
+``make signoff-drop JOBS=3`` was run in a fresh clone of commit ca193a7 (RTL of commit 9bbfb43 with the patches of
 ``eco/``), beside the base's whole run. Its layout missed in two checks, while power, ir, drc, lvs, routing,
 gatesim, equiv, rtl, bench, coverage, mutants, frozen and the other early checks passed. At three jobs the
 constraint audit ran its two modes one after the other, and at 10:20 on the day of the run, the func audit done,

@@ -140,7 +140,7 @@ slack lies within 1 ps of sign-off's on the same layout (-5.3 against -4.8 ps).
 Window size. Synthesis gave about 1,000 cells an entry on top of about 74,500 for the rest, so
 even 8 entries (82,524 cells) lies above the plan's 79,000 placed. The bench measured 1.0, 1.8,
 2.4 and 4.0 lane-ops a cycle on the single-destination scatter at 8, 16, 24 and 32 entries, and
-40 entries (117,067 cells) exceeds what one sign-off level fits. We set 32.
+40 entries (117,067 cells) exceeds what one sign-off level fits. The window is set to 32.
 
 Records
 -------

@@ -17,8 +17,8 @@ edge, which returns the old word in the unchanged design and the new word in the
 never read a row at the edge that writes it: the batcher selects words on a copy of the write
 pointers registered one cycle behind ``q_wp``, and ``q_wp`` already counts the words written at the
 next edge, so a word is read one edge after its write at the earliest. A read at the writing edge
-would also return stale data in the unchanged design, which every bench run checks. We therefore argue that the mutant is equivalent at the ports in cycle-based
-simulation, and we did not add a test for it. This argument is reasoned from the RTL and was not
+would also return stale data in the unchanged design, which every bench run checks. The mutant is therefore argued to be equivalent at the ports in cycle-based
+simulation, and no test was added for it. This argument is reasoned from the RTL and was not
 proved by a tool. The same mutant survived the runs of the previous RTL.
 
 The drop

@@ -19,7 +19,7 @@ What the activity run printed (``activity/run.log`` of that whole run):
 Runs
 ----
 
-We repeated the sign-off builds from their ``.cmd`` files in a scratch folder, on the same netlist
+The sign-off builds were repeated from their ``.cmd`` files in a scratch folder, on the same netlist
 and bench, with the workload of seed 1.
 
 .. list-table::

@@ -3,9 +3,9 @@ Long paths fixed in the RTL
 
 The placement target is a worst setup slack no worse than -48 ps at the slow corner, with ideal clocks.
 The flow repairs timing after placement, and that repair had met the target on the previous RTL
-(-6.1 ps). Without the repair the same RTL read -87.8 ps, so the target rested on the repair. We took
-the placement without repair as the measure of the RTL itself, found the path families that missed
-there, and shortened each one in the RTL.
+(-6.1 ps). Without the repair the same RTL read -87.8 ps, so the target rested on the repair. The placement without repair
+served as the measure of the RTL itself: the path families that missed there were
+found, and each one was shortened in the RTL.
 
 Method
 ------

@@ -1,7 +1,7 @@
 Whole sign-off of the base from a clean checkout
 ================================================
 
-We ran ``make signoff-base JOBS=4`` in a fresh clone of commit 1986ac2, with ``build/`` a link to an
+``make signoff-base JOBS=4`` was run in a fresh clone of commit 1986ac2, with ``build/`` a link to an
 empty folder. It rebuilt the base from RTL to GDS (RTL of commit 9bbfb43), ran
 ``signoff run signoff/rau.toml -j 4 --record``, and then the project's own checks and the hand-off
 views with their bad cases. Sign-off took 10,057 s (2 h 48 min, the constraint audit being the last

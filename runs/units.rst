@@ -31,8 +31,8 @@ Synthesis flattens the block and names only registers, clock gates and macros, s
 
 .. include:: unit_cells.inc
 
-As a cross-check we synthesized the same RTL once with every module kept apart (112,543 cells, 5% more,
-because no logic is optimized across module boundaries). That run was made by hand for this record and
+As a cross-check, the same RTL was synthesized once with every module kept apart (112,543 cells, 5% more,
+because no logic is optimized across module boundaries). That run was made outside make for this record and
 is not part of the flow.
 
 .. list-table::
