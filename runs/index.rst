@@ -127,6 +127,25 @@ hold the worst of both corners, unless a cell says otherwise.
      - 0
      - 20,166 cells in sign-off
      - 113,969 synthesized, 142,400 placed
+   * - release 1.0: base, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 080ea45,
+       SIGNOFF PASS with ``--release``
+     - GDS, whole sign-off with ``--release``, own checks, views
+     - sign-off +31.7
+     - 0
+     - sign-off +3.4
+     - none
+     - 0
+     - 18,803 cells in sign-off
+     - 106,049 synthesized, 132,496 placed
+   * - release 1.0: drop, same make run, SIGNOFF PASS with ``--release``
+     - GDS, whole sign-off with ``--release``, own checks, views
+     - sign-off +7.1
+     - 0
+     - sign-off +2.3
+     - none
+     - 0
+     - 20,166 cells in sign-off
+     - 113,969 synthesized, 142,400 placed
 
 Run on the final grid (RTL of d100a64, flow of commit fc5569c): placed -6.1 ps (TNS -0.01 ns) with
 timing repair at placement, sign-off setup +23.1 ps and hold +8.1 ps on the routed layout, router DRC

@@ -5,25 +5,24 @@ scratchpads, ships them in batches over the cluster network, executes the atomic
 for its own scratchpad, and returns each lane's old value. ASAP7, 1.05 GHz, one flat level `rau`
 with 32 register-file macros, in two revisions: `base`, and `drop`, the final RTL drop with packed
 FP16x2 and BF16x2 add, built as an ECO on the base's floorplan. The specification is in `doc/`.
-Both revisions are signed off, each by one whole sign-off run from a clean checkout of commit
-aec2350 that gave SIGNOFF PASS with 29 checks, and every own check and hand-off view passed
-(`runs/release.rst`). The base's run was its release run (`--release`). **Release 1.0 is not
-declared yet**: the drop's release run is still to be made (see Open).
+**Release 1.0 is commit 080ea45.** Both revisions are signed off: one
+`make signoff SIGNOFF_FLAGS=--release JOBS=4` from a clean checkout of that commit rebuilt both to GDS,
+and `signoff run --release` gave SIGNOFF PASS on each (base 29 checks, record 24 of 24; drop 30 checks,
+record 33 of 33). Every own check, bad case and hand-off view of both passed in the same run, which
+ended with exit status 0 after 5 h 51 min (`runs/release.rst`).
 
 The base revision's RTL was frozen at commit 56415f7 (RTL freeze). One change followed, for a
 review finding: `lsu_req_ready` falls with the core reset pin (commit 9bbfb43, design review row D4).
 
 ![cells by unit](runs/units.png)
 
-Figures are from those two runs in the checkout of commit aec2350: the base's
-`make signoff SIGNOFF_FLAGS=--release` and the drop's `signoff run signoff/rau_drop.toml --record`,
-with the drop's own checks and views from the same make run (base RTL of commit 9bbfb43, the drop
-as that RTL with the patches of `eco/`). `runs/` holds the records, and `runs/signoff.csv` the
-figures that sign-off's `--record` wrote.
+Figures are from that release run of commit 080ea45 (base RTL of commit 9bbfb43, the drop as that
+RTL with the patches of `eco/`). `runs/` holds the records, and `runs/signoff.csv` the figures that
+sign-off's `--record` runs wrote and the release compared against.
 
 | target | specification | base | drop | run |
 |---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS, 29 checks, with `--release` | PASS, 29 checks (`--release` not run yet) | whole sign-off |
+| verdict | SIGNOFF PASS | PASS with `--release`, 29 checks | PASS with `--release`, 30 checks | whole sign-off, release 1.0 |
 | clock, routed | 952 ps, slack at least 0 | setup +31.7 ps (func, SS), all 42 mode and corner items | setup +7.1 ps, all 42 items | sign-off slack |
 | hold, routed | at least 0 | +3.4 ps (FF) | +2.3 ps (FF) | sign-off slack |
 | static drop | at most 3% a rail | VDD 1.77%, VSS 1.89% | VDD 1.77%, VSS 1.89% | sign-off ir |
@@ -50,14 +49,16 @@ late arrivals; sign-off's clocks row gives its own skew figure.
 
 ## Open
 
-- Release 1.0: `signoff run signoff/rau_drop.toml --release` on the record that the drop's whole
-  run wrote. The release make run of commit aec2350 ran both revisions side by side, and the kernel
-  stopped the drop's sign-off for memory after 20 checks had passed; that record also lacked the
-  constraint audit's four figures, so the drop's release could not have passed there. `make signoff`
-  now runs the revisions one after the other, about 6 hours for both.
-- CI took 31 min 23 s on a clean clone of commit 6683a14, with an empty HOME and beside a sign-off
-  run, against an aim of 30.
-- The register files' timing and power rest on typical-only views and are estimates.
+- The register files' timing and power rest on typical-only views and are estimates; sign-off's slack,
+  power and ir checks say so in their notes.
+- The drop's rtl check rests 2 of its 70,551 compare points (`u_completion.cmpl_free_count[1:2]`) on
+  20,000 random cycles, not a proof (sign-off's note; the check passes).
+- Each revision keeps one surviving mutant at the same queue-macro write-clock pin (`runs/mutants.rst`).
+- The hold margin at FF is small (+3.4 ps base, +2.3 ps drop); `doc/integration.rst` asks the top to
+  time hold flat with the block's netlist and SPEF.
+
+Closed: CI took 29 min 45 s (1,785 s) on a clean clone of commit a6c8c62 with an empty HOME, beside the
+release run's base sign-off; the two check chains ended 7 s apart.
 
 ## Use
 
