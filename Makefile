@@ -70,7 +70,7 @@ $(BUILD)/4_place.odb: $(BUILD)/place.sum
 place: $(BUILD)/4_place.odb
 
 # CLOCK TREE
-$(BUILD)/cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/scan_nets.tcl flow/scan_timing.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/cts.sum: $(BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_nets.tcl flow/scan_timing.tcl $(SETTINGS) $(FUNC_SDC) FORCE
 	$(stamp)
 $(BUILD)/5_cts.odb: $(BUILD)/cts.sum
 	$(call layout,$(BUILD),flow/cts.tcl,$(BUILD)/5_cts.log)

@@ -130,6 +130,8 @@ foreach column $column_buffers {
   }
 }
 
+source flow/scan_order.tcl
+
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again with the tree built.
 read_sdc constraints/rau_func.sdc
