@@ -543,7 +543,15 @@ register port, with address and data qualified by them, and the reset synchronis
 * In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. In ``func`` ``scan_en`` is 0.
 * Clock gates are the wrapper ``rau_clock_gate`` round the kit's integrated clock gate, with
   ``scan_en`` as test enable. They cover the window entries, the queue staging buffers and each
-  executor lane.
+  executor lane. Every other register group that loads in few cycles of a busy workload has a gate of
+  its own, enabled by its load condition (or by the core reset): the response FIFO entries, the
+  response groups and the completion slots of the return path, the free lists of the record pools,
+  the batch table's ID groups and write stage, the batcher's pointers, ages and transmit stage, the
+  departure pointers and anchors, and the register block's fields and counters. A group that loads in
+  most cycles (the pin registers and the pipeline stages) has no gate, because a gate that is nearly
+  always open costs power.
+* The scan chains are stitched again after the clock tree is built, in the order of its leaves, so that
+  most links join flops on one leaf net and need no hold buffer.
 * Each macro input needs 50 ps of hold, so the macro clock pins are driven about 50 ps ahead of the
   register tree. The remaining hold buffers are budgeted in the pin-side channels.
 

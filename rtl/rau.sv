@@ -271,6 +271,7 @@ module rau
   rau_regs u_regs (
     .clk             (core_clk),
     .rst             (core_reset),
+    .scan_en         (scan_en),
     .req_level       (req_level),
     .hold_write      (hold_write),
     .hold_addr       (hold_addr),
@@ -392,6 +393,7 @@ module rau
   rau_depart u_depart (
     .clk             (core_clk),
     .rst             (core_reset),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_dest       (head_dest),
     .head_opcode     (head_opcode),
@@ -433,6 +435,7 @@ module rau
   rau_batcher u_batcher (
     .clk               (core_clk),
     .rst               (core_reset),
+    .scan_en           (scan_en),
     .q_wp              (q_wp),
     .q_rd_data         (q_rd_data),
     .sm_id             (sm_id),
@@ -466,6 +469,7 @@ module rau
   rau_batch_table u_batch_table (
     .clk               (core_clk),
     .rst               (core_reset),
+    .scan_en           (scan_en),
     .bt_free_valid     (bt_free_valid),
     .bt_free_id        (bt_free_id),
     .bt_take           (bt_take),
@@ -518,6 +522,7 @@ module rau
   rau_records u_records (
     .clk               (core_clk),
     .rst               (core_reset),
+    .scan_en           (scan_en),
     .rec_free_valid    (rec_free_valid),
     .rec_free_index    (rec_free_index),
     .rec_take          (rec_take),
@@ -549,6 +554,7 @@ module rau
   rau_return u_return (
     .clk               (core_clk),
     .rst               (core_reset),
+    .scan_en           (scan_en),
     .net_rsp_rx_flit   (net_rsp_rx_flit),
     .net_rsp_rx_valid  (net_rsp_rx_valid),
     .net_rsp_rx_credit (net_rsp_rx_credit),
@@ -584,6 +590,7 @@ module rau
   rau_completion u_completion (
     .clk                  (core_clk),
     .rst                  (core_reset),
+    .scan_en              (scan_en),
     .cmpl_alloc           (cmpl_alloc),
     .cmpl_alloc_warp      (cmpl_alloc_warp),
     .cmpl_beat            (cmpl_beat),

@@ -4,6 +4,7 @@ module rau_batch_table
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
 
   // BATCHER SIDE
   output logic            bt_free_valid,
@@ -55,19 +56,32 @@ module rau_batch_table
   logic [5:0]      write_select;    // one bit for each field and flit
   logic [3:0][7:0] write_anchor;
 
+  logic            write_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_en     <= 1'b0;
+      write_en <= 1'b0;
+    end else begin
+      write_en <= bt_wr_en;
+    end
+  end
+
+  rau_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (bt_wr_en || rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
       write_row    <= 6'd0;
       write_select <= 6'd0;
       write_anchor <= '0;
     end else begin
-      write_en <= bt_wr_en;
-      if (bt_wr_en) begin
-        write_row    <= row_of(bt_wr_id);
-        write_select <= 6'd1 << {field_of(bt_wr_id), bt_wr_flit};
-        write_anchor <= bt_wr_anchor;
-      end
+      write_row    <= row_of(bt_wr_id);
+      write_select <= 6'd1 << {field_of(bt_wr_id), bt_wr_flit};
+      write_anchor <= bt_wr_anchor;
     end
   end
 
@@ -164,29 +178,51 @@ module rau_batch_table
   end
 
   // IN-FLIGHT AND RESERVED IDS
+  // Each group of 16 IDs has its own clock gate, opened by a clear, send or take of an ID in the group.
   logic [BATCH_IDS-1:0][1:0] inflight;
   logic [BATCH_IDS-1:0]      reserved;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      inflight <= '0;
-      reserved <= '0;
-    end else begin
-      for (int id = 0; id < BATCH_IDS; id++) begin
-        if (bt_clear_en && bt_clear_id == 8'(id)) begin
-          inflight[id][bt_clear_flit] <= 1'b0;
-        end
-        if (bt_send_en && bt_send_id == 8'(id)) begin
-          inflight[id][bt_send_flit] <= 1'b1;
-        end
-        if (bt_send_en && bt_send_last && bt_send_id == 8'(id)) begin
-          reserved[id] <= 1'b0;
-        end
-        if (bt_take && bt_free_id == 8'(id)) begin
-          reserved[id] <= 1'b1;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_id_group
+    logic             id_clk;
+    logic             id_load;
+    logic [15:0][1:0] group_inflight;
+    logic [15:0]      group_reserved;
+
+    assign id_load = (bt_clear_en && bt_clear_id[7:4] == 4'(group))
+                  || (bt_send_en && bt_send_id[7:4] == 4'(group))
+                  || (bt_take && bt_free_id[7:4] == 4'(group));
+
+    rau_clock_gate u_id_gate (
+      .clk         (clk),
+      .enable      (id_load || rst),
+      .test_enable (scan_en),
+      .gated_clk   (id_clk)
+    );
+
+    always_ff @(posedge id_clk) begin
+      if (rst) begin
+        group_inflight <= '0;
+        group_reserved <= '0;
+      end else begin
+        for (int k = 0; k < 16; k++) begin
+          if (bt_clear_en && bt_clear_id == 8'(16 * group + k)) begin
+            group_inflight[k][bt_clear_flit] <= 1'b0;
+          end
+          if (bt_send_en && bt_send_id == 8'(16 * group + k)) begin
+            group_inflight[k][bt_send_flit] <= 1'b1;
+          end
+          if (bt_send_en && bt_send_last && bt_send_id == 8'(16 * group + k)) begin
+            group_reserved[k] <= 1'b0;
+          end
+          if (bt_take && bt_free_id == 8'(16 * group + k)) begin
+            group_reserved[k] <= 1'b1;
+          end
         end
       end
     end
+
+    assign inflight[16 * group +: 16] = group_inflight;
+    assign reserved[16 * group +: 16] = group_reserved;
   end
 
   always_comb begin
@@ -233,7 +269,16 @@ module rau_batch_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic free_clk;
+
+  rau_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (!bt_free_valid || bt_take || rst),
+    .test_enable (scan_en),
+    .gated_clk   (free_clk)
+  );
+
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       bt_free_valid <= 1'b0;
       bt_free_id    <= 8'd0;

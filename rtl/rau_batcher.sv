@@ -4,6 +4,7 @@ module rau_batcher
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // QUEUES
   input  logic [15:0][6:0]  q_wp,
@@ -47,8 +48,16 @@ module rau_batcher
   // Selection works on a registered copy of the write pointers, one cycle behind q_wp, so the wait timers
   // can see in advance which words become visible.
   logic [15:0][6:0] wp;
+  logic             snapshot_clk;
 
-  always_ff @(posedge clk) begin
+  rau_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (q_wp != wp || rst),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (rst) begin
       wp <= '0;
     end else begin
@@ -137,24 +146,37 @@ module rau_batcher
 
   assign bt_take = start_batch;
 
+  // ISSUE CLOCK
+  // The grant state, the read pointers and the read stage load only when a flit issues.
+  logic issue_clk;
+
+  rau_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue || rst),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       second_pending <= 1'b0;
-      second_dest    <= 4'd0;
-      second_id      <= 8'd0;
-      priority_mask  <= '1;
+    end else if (second_pending) begin
+      second_pending <= !credit_available;
     end else begin
-      if (second_pending) begin
-        second_pending <= !credit_available;
-      end else begin
-        second_pending <= two_flits;
-      end
-      if (start_batch) begin
-        second_dest <= issue_dest;
-        second_id   <= bt_free_id;
-        for (int d = 0; d < SMS; d++) begin
-          priority_mask[d] <= (grant & ((16'd1 << d) - 16'd1)) != 16'd0;
-        end
+      second_pending <= two_flits;
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    if (rst) begin
+      second_dest   <= 4'd0;
+      second_id     <= 8'd0;
+      priority_mask <= '1;
+    end else if (start_batch) begin
+      second_dest <= issue_dest;
+      second_id   <= bt_free_id;
+      for (int d = 0; d < SMS; d++) begin
+        priority_mask[d] <= (grant & ((16'd1 << d) - 16'd1)) != 16'd0;
       end
     end
   end
@@ -188,14 +210,51 @@ module rau_batcher
     end
   end
 
+  always_ff @(posedge issue_clk) begin
+    if (rst) begin
+      q_rp <= '0;
+    end else begin
+      q_rp <= rp_next;
+    end
+  end
+
+  // An idle destination holds a zero age, so the timers of four destinations share a gate that opens only
+  // while one of them holds words, sends, sees a new block or still shows an age.
+  for (genvar group = 0; group < SMS / 4; group++) begin : g_age_group
+    logic            age_clk;
+    logic            age_load;
+    logic [3:0][7:0] group_age;
+
+    always_comb begin
+      age_load = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        age_load = age_load || nonempty[4 * group + k] || sent[4 * group + k] || new_block[4 * group + k];
+        age_load = age_load || age[4 * group + k] != 8'd0;
+      end
+    end
+
+    rau_clock_gate u_age_gate (
+      .clk         (clk),
+      .enable      (age_load || rst),
+      .test_enable (scan_en),
+      .gated_clk   (age_clk)
+    );
+
+    always_ff @(posedge age_clk) begin
+      if (rst) begin
+        group_age <= '0;
+      end else begin
+        group_age <= age_next[4 * group +: 4];
+      end
+    end
+
+    assign age[4 * group +: 4] = group_age;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      q_rp    <= '0;
-      age     <= '0;
       expired <= '0;
     end else begin
-      q_rp    <= rp_next;
-      age     <= age_next;
       expired <= expired_next;
     end
   end
@@ -212,22 +271,26 @@ module rau_batcher
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
-      read_dest  <= 4'd0;
-      read_row   <= 6'd0;
-      read_mask  <= 4'd0;
-      read_id    <= 8'd0;
-      read_flit  <= 1'b0;
-      read_last  <= 1'b0;
     end else begin
       read_valid <= issue;
-      if (issue) begin
-        read_dest <= issue_dest;
-        read_row  <= {issue_dest[3:2], issue_rp[5:2]};
-        read_mask <= issue_mask;
-        read_id   <= second_pending ? second_id : bt_free_id;
-        read_flit <= second_pending;
-        read_last <= second_pending || !two_flits;
-      end
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    if (rst) begin
+      read_dest <= 4'd0;
+      read_row  <= 6'd0;
+      read_mask <= 4'd0;
+      read_id   <= 8'd0;
+      read_flit <= 1'b0;
+      read_last <= 1'b0;
+    end else begin
+      read_dest <= issue_dest;
+      read_row  <= {issue_dest[3:2], issue_rp[5:2]};
+      read_mask <= issue_mask;
+      read_id   <= second_pending ? second_id : bt_free_id;
+      read_flit <= second_pending;
+      read_last <= second_pending || !two_flits;
     end
   end
 
@@ -246,23 +309,36 @@ module rau_batcher
   logic       data_flit;
   logic       data_last;
 
+  logic       data_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       data_valid <= 1'b0;
-      data_dest  <= 4'd0;
-      data_mask  <= 4'd0;
-      data_id    <= 8'd0;
-      data_flit  <= 1'b0;
-      data_last  <= 1'b0;
     end else begin
       data_valid <= read_valid;
-      if (read_valid) begin
-        data_dest <= read_dest;
-        data_mask <= read_mask;
-        data_id   <= read_id;
-        data_flit <= read_flit;
-        data_last <= read_last;
-      end
+    end
+  end
+
+  rau_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      data_dest <= 4'd0;
+      data_mask <= 4'd0;
+      data_id   <= 8'd0;
+      data_flit <= 1'b0;
+      data_last <= 1'b0;
+    end else begin
+      data_dest <= read_dest;
+      data_mask <= read_mask;
+      data_id   <= read_id;
+      data_flit <= read_flit;
+      data_last <= read_last;
     end
   end
 
@@ -301,31 +377,44 @@ module rau_batcher
   logic             send_last;
   logic [3:0][7:0]  send_anchor;
 
+  logic             transmit_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       net_req_tx_valid <= 1'b0;
-      tx_dest          <= 4'd0;
-      tx_source        <= 4'd0;
-      tx_id            <= 8'd0;
-      tx_flit_index    <= 1'b0;
-      tx_slot_valid    <= 4'd0;
-      tx_cas_pair      <= 2'd0;
-      tx_slot          <= '0;
-      send_last        <= 1'b0;
-      send_anchor      <= '0;
     end else begin
       net_req_tx_valid <= data_valid;
-      if (data_valid) begin
-        tx_dest       <= data_dest;
-        tx_source     <= sm_id;
-        tx_id         <= data_id;
-        tx_flit_index <= data_flit;
-        tx_slot_valid <= slot_valid;
-        tx_cas_pair   <= cas_pair;
-        tx_slot       <= slot;
-        send_last     <= data_last;
-        send_anchor   <= anchor;
-      end
+    end
+  end
+
+  rau_clock_gate u_transmit_gate (
+    .clk         (clk),
+    .enable      (data_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (transmit_clk)
+  );
+
+  always_ff @(posedge transmit_clk) begin
+    if (rst) begin
+      tx_dest       <= 4'd0;
+      tx_source     <= 4'd0;
+      tx_id         <= 8'd0;
+      tx_flit_index <= 1'b0;
+      tx_slot_valid <= 4'd0;
+      tx_cas_pair   <= 2'd0;
+      tx_slot       <= '0;
+      send_last     <= 1'b0;
+      send_anchor   <= '0;
+    end else begin
+      tx_dest       <= data_dest;
+      tx_source     <= sm_id;
+      tx_id         <= data_id;
+      tx_flit_index <= data_flit;
+      tx_slot_valid <= slot_valid;
+      tx_cas_pair   <= cas_pair;
+      tx_slot       <= slot;
+      send_last     <= data_last;
+      send_anchor   <= anchor;
     end
   end
 

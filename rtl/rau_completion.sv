@@ -4,6 +4,7 @@ module rau_completion
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // SLOT ALLOCATION AND BEATS FROM THE INPUT STAGE
   output logic [3:0]            cmpl_free_slot,
@@ -115,21 +116,6 @@ module rau_completion
     end
   end
 
-  // A new slot waits for every busy slot of its warp that the generator has not picked yet. Picking a slot
-  // releases the slots that wait for it, because the generator and the output queue keep pick order.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (alloc_here[s]) begin
-        warp[s] <= cmpl_alloc_warp;
-        for (int t = 0; t < SLOTS; t++) begin
-          wait_for[s][t] <= busy[t] & !streaming[t] & !(pick && pick_slot == 4'(t)) & (warp[t] == cmpl_alloc_warp);
-        end
-      end else if (pick) begin
-        wait_for[s][pick_slot] <= 1'b0;
-      end
-    end
-  end
-
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       alloc_here[s]   = cmpl_alloc && cmpl_free_slot == 4'(s);
@@ -141,22 +127,60 @@ module rau_completion
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
+  // SLOT REGISTERS
+  // A slot's clock runs on its allocation, its beats and its lane results, and on a pick while it still waits
+  // for another slot. At any other edge none of these registers would change.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic             slot_clk;
+    logic [5:0]       slot_warp;
+    logic [SLOTS-1:0] slot_wait_for;
+    logic [31:0]      slot_expected;
+    logic [5:0]       slot_expected_count;
+    logic [5:0]       slot_returned_count;
+    logic             slot_last_seen;
+
+    rau_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (alloc_here[s] || beat_here[s] || result_count[s] != '0 || (pick && wait_for[s] != '0)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    // A new slot waits for every busy slot of its warp that the generator has not picked yet. Picking a slot
+    // releases the slots that wait for it, because the generator and the output queue keep pick order.
+    always_ff @(posedge slot_clk) begin
       if (alloc_here[s]) begin
-        expected[s]       <= beat_here[s] ? beat_lanes : '0;
-        expected_count[s] <= beat_here[s] ? 6'(beat_count) : '0;
-        last_seen[s]      <= beat_here[s] & cmpl_beat_last;
-        returned_count[s] <= '0;
-      end else begin
-        if (beat_here[s]) begin
-          expected[s]       <= expected[s] | beat_lanes;
-          expected_count[s] <= expected_count[s] + 6'(beat_count);
-          last_seen[s]      <= last_seen[s] | cmpl_beat_last;
+        slot_warp <= cmpl_alloc_warp;
+        for (int t = 0; t < SLOTS; t++) begin
+          slot_wait_for[t] <= busy[t] & !streaming[t] & !(pick && pick_slot == 4'(t)) & (warp[t] == cmpl_alloc_warp);
         end
-        returned_count[s] <= returned_count[s] + 6'(result_count[s]);
+      end else if (pick) begin
+        slot_wait_for[pick_slot] <= 1'b0;
       end
     end
+
+    always_ff @(posedge slot_clk) begin
+      if (alloc_here[s]) begin
+        slot_expected       <= beat_here[s] ? beat_lanes : '0;
+        slot_expected_count <= beat_here[s] ? 6'(beat_count) : '0;
+        slot_last_seen      <= beat_here[s] & cmpl_beat_last;
+        slot_returned_count <= '0;
+      end else begin
+        if (beat_here[s]) begin
+          slot_expected       <= slot_expected | beat_lanes;
+          slot_expected_count <= slot_expected_count + 6'(beat_count);
+          slot_last_seen      <= slot_last_seen | cmpl_beat_last;
+        end
+        slot_returned_count <= slot_returned_count + 6'(result_count[s]);
+      end
+    end
+
+    assign warp[s]           = slot_warp;
+    assign wait_for[s]       = slot_wait_for;
+    assign expected[s]       = slot_expected;
+    assign expected_count[s] = slot_expected_count;
+    assign returned_count[s] = slot_returned_count;
+    assign last_seen[s]      = slot_last_seen;
   end
 
   // FREE SLOT

@@ -4,6 +4,7 @@ module rau_depart
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // HEAD VIEW
   input  logic [3:0]            head_valid,
@@ -63,7 +64,18 @@ module rau_depart
     end
   end
 
-  always_ff @(posedge clk) begin
+  // WRITE POINTERS
+  // The write pointers move only after a departure.
+  logic pointer_clk;
+
+  rau_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (leave != 4'd0 || rst),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (rst) begin
       q_wp <= '0;
     end else begin
@@ -80,7 +92,17 @@ module rau_depart
 
   assign anc_take = anc_free_valid & ~{anchor_count[3][1], anchor_count[2][1], anchor_count[1][1], anchor_count[0][1]};
 
-  always_ff @(posedge clk) begin
+  // The prefetched anchors change only when one is used or taken.
+  logic anchor_clk;
+
+  rau_clock_gate u_anchor_gate (
+    .clk         (clk),
+    .enable      (anchor_use != 4'd0 || anc_take != 4'd0 || rst),
+    .test_enable (scan_en),
+    .gated_clk   (anchor_clk)
+  );
+
+  always_ff @(posedge anchor_clk) begin
     if (rst) begin
       anchor       <= '0;
       anchor_count <= '0;
@@ -162,6 +184,8 @@ module rau_depart
   end
 
   // DEPARTING ENTRIES
+  // Each lane's registers load only when the lane takes an entry, because the queue and anchor writes read them
+  // only under leave.
   logic [3:0][6:0]  leave_index;
   logic [3:0]       leave_pad;
   logic [3:0]       leave_cas;
@@ -175,43 +199,81 @@ module rau_depart
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      leave          <= '0;
-      leave_dest     <= '0;
-      leave_words    <= '0;
-      leave_index    <= '0;
-      leave_pad      <= '0;
-      leave_cas      <= '0;
-      leave_pool     <= '0;
-      leave_anchor   <= '0;
-      leave_opcode   <= '0;
-      leave_addr     <= '0;
-      leave_operand  <= '0;
-      leave_operand2 <= '0;
-      leave_record   <= '0;
+      leave <= '0;
     end else begin
-      leave          <= take;
-      leave_dest     <= head_dest;
-      leave_words    <= words;
-      for (int i = 0; i < 4; i++) begin
-        leave_index[i] <= claim_wp[head_dest[i]] + 7'(offset[i]);
-      end
-      leave_pad      <= pad;
-      leave_cas      <= is_cas;
-      leave_pool     <= pool;
-      leave_opcode   <= head_opcode;
-      leave_addr     <= head_addr;
-      leave_operand  <= head_operand;
-      leave_operand2 <= head_operand2;
-      for (int i = 0; i < 4; i++) begin
-        leave_anchor[i]                         <= anchor[pool[i]][0];
-        leave_record[i]                         <= '0;
-        leave_record[i][AN_SLOT +: 4]           <= head_slot[i];
-        leave_record[i][AN_LANE +: 5]           <= head_lane[i];
-        leave_record[i][AN_OPCODE +: 4]         <= head_opcode[i];
-        leave_record[i][AN_HEAD_VALID +: 4]     <= head_list_valid[i];
-        leave_record[i][AN_HEAD_PTR +: 28]      <= head_list_ptr[i];
+      leave <= take;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_leave
+    logic        lane_clk;
+    logic [3:0]  dest;
+    logic [1:0]  lane_words;
+    logic [6:0]  index;
+    logic        lane_pad;
+    logic        cas;
+    logic [1:0]  lane_pool;
+    logic [6:0]  lane_anchor;
+    logic [3:0]  opcode;
+    logic [15:0] addr;
+    logic [31:0] operand;
+    logic [31:0] operand2;
+    logic [63:0] record;
+
+    rau_clock_gate u_leave_gate (
+      .clk         (clk),
+      .enable      (take[i] || rst),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (rst) begin
+        dest        <= '0;
+        lane_words  <= '0;
+        index       <= '0;
+        lane_pad    <= '0;
+        cas         <= '0;
+        lane_pool   <= '0;
+        lane_anchor <= '0;
+        opcode      <= '0;
+        addr        <= '0;
+        operand     <= '0;
+        operand2    <= '0;
+        record      <= '0;
+      end else begin
+        dest                        <= head_dest[i];
+        lane_words                  <= words[i];
+        index                       <= claim_wp[head_dest[i]] + 7'(offset[i]);
+        lane_pad                    <= pad[i];
+        cas                         <= is_cas[i];
+        lane_pool                   <= pool[i];
+        lane_anchor                 <= anchor[pool[i]][0];
+        opcode                      <= head_opcode[i];
+        addr                        <= head_addr[i];
+        operand                     <= head_operand[i];
+        operand2                    <= head_operand2[i];
+        record                      <= '0;
+        record[AN_SLOT +: 4]        <= head_slot[i];
+        record[AN_LANE +: 5]        <= head_lane[i];
+        record[AN_OPCODE +: 4]      <= head_opcode[i];
+        record[AN_HEAD_VALID +: 4]  <= head_list_valid[i];
+        record[AN_HEAD_PTR +: 28]   <= head_list_ptr[i];
       end
     end
+
+    assign leave_dest[i]     = dest;
+    assign leave_words[i]    = lane_words;
+    assign leave_index[i]    = index;
+    assign leave_pad[i]      = lane_pad;
+    assign leave_cas[i]      = cas;
+    assign leave_pool[i]     = lane_pool;
+    assign leave_anchor[i]   = lane_anchor;
+    assign leave_opcode[i]   = opcode;
+    assign leave_addr[i]     = addr;
+    assign leave_operand[i]  = operand;
+    assign leave_operand2[i] = operand2;
+    assign leave_record[i]   = record;
   end
 
   // QUEUE WRITES

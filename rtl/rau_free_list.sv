@@ -4,6 +4,7 @@ module rau_free_list
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   output logic       free_valid,
   output logic [6:0] free_index,
@@ -57,7 +58,17 @@ module rau_free_list
   end
 
   // STATE
-  always_ff @(posedge clk) begin
+  // The bitmap, the offer and the count change only on a take, a release or a refill of an empty offer.
+  logic list_clk;
+
+  rau_clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (take || release_en || !free_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     if (rst) begin
       free_map    <= '1;
       free_map[0] <= 1'b0;

@@ -4,6 +4,7 @@ module rau_records
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // MERGE RECORDS
   output logic [3:0]          rec_free_valid,
@@ -41,6 +42,7 @@ module rau_records
     rau_free_list u_record_free (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .free_valid    (rec_free_valid[k]),
       .free_index    (rec_free_index[k]),
       .take          (rec_take[k]),
@@ -52,6 +54,7 @@ module rau_records
     rau_free_list u_anchor_free (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .free_valid    (anc_free_valid[k]),
       .free_index    (anc_free_index[k]),
       .take          (anc_take[k]),

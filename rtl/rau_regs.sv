@@ -4,6 +4,7 @@ module rau_regs
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // TRANSFER FROM THE REGISTER PORT
   input  logic        req_level,
@@ -70,7 +71,17 @@ module rau_regs
   end
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge clk) begin
+  // The configuration and the read data load only on an access.
+  logic access_clk;
+
+  rau_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access || rst),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (rst) begin
       enable      <= 1'b0;
       sm_id       <= 4'd0;
@@ -123,17 +134,35 @@ module rau_regs
   assign increment[CNT_STRAY]        = {2'b00, ev_stray};
 
   // The events come from units across the block, so they are registered here before the 32-bit adds.
-  // A counter therefore shows an event one cycle after it happens.
+  // A counter therefore shows an event one cycle after it happens, and its clock runs only in that cycle.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        count_clk;
+    logic [31:0] count;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         increment_late[index] <= '0;
-        counter[index]        <= '0;
       end else begin
         increment_late[index] <= increment[index];
-        counter[index]        <= counter[index] + {29'd0, increment_late[index]};
       end
     end
+
+    rau_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (increment_late[index] != 3'd0 || rst),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst) begin
+        count <= '0;
+      end else begin
+        count <= count + {29'd0, increment_late[index]};
+      end
+    end
+
+    assign counter[index] = count;
   end
 
   // READ
@@ -157,7 +186,7 @@ module rau_regs
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (rst) begin
       core_rdata <= '0;
     end else if (access) begin

@@ -4,6 +4,7 @@ module rau_return
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // RESPONSE LINK
   input  logic [191:0]         net_rsp_rx_flit,
@@ -116,13 +117,31 @@ module rau_return
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      fifo_batch[fifo_wr_ptr[2:0]] <= pin_batch;
-      fifo_flit[fifo_wr_ptr[2:0]]  <= pin_flit;
-      fifo_group[fifo_wr_ptr[2:0]] <= pin_group;
-      fifo_old[fifo_wr_ptr[2:0]]   <= pin_old;
+  for (genvar entry = 0; entry < RSP_FIFO_DEPTH; entry++) begin : g_fifo
+    logic             fifo_clk;
+    logic [7:0]       stored_batch;
+    logic             stored_flit;
+    logic [1:0]       stored_group;
+    logic [3:0][31:0] stored_old;
+
+    rau_clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      (pin_valid && fifo_wr_ptr[2:0] == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
+      stored_batch <= pin_batch;
+      stored_flit  <= pin_flit;
+      stored_group <= pin_group;
+      stored_old   <= pin_old;
     end
+
+    assign fifo_batch[entry] = stored_batch;
+    assign fifo_flit[entry]  = stored_flit;
+    assign fifo_group[entry] = stored_group;
+    assign fifo_old[entry]   = stored_old;
   end
 
   // IN-FLIGHT CHECK AND POP
@@ -257,21 +276,54 @@ module rau_return
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      group_old[group_alloc] <= head_old;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic                  old_clk;
+    logic                  anchor_clk;
+    logic [3:0][31:0]      stored_old;
+    logic [3:0][3:0]       stored_opcode;
+    logic [3:0][3:0]       stored_slot;
+    logic [3:0][4:0]       stored_lane;
+    logic [3:0][3:0]       stored_list_valid;
+    logic [3:0][3:0][6:0]  stored_list_ptr;
+
+    // OLD VALUES
+    rau_clock_gate u_old_gate (
+      .clk         (clk),
+      .enable      (accept && group_alloc == 3'(g)),
+      .test_enable (scan_en),
+      .gated_clk   (old_clk)
+    );
+
+    always_ff @(posedge old_clk) begin
+      stored_old <= head_old;
     end
-    if (group_valid) begin
+
+    // ANCHORS
+    rau_clock_gate u_anchor_gate (
+      .clk         (clk),
+      .enable      (group_valid && group_target == 3'(g)),
+      .test_enable (scan_en),
+      .gated_clk   (anchor_clk)
+    );
+
+    always_ff @(posedge anchor_clk) begin
       for (int i = 0; i < LANES; i++) begin
-        group_opcode[group_target][i]     <= slot_anchor[i][AN_OPCODE +: 4];
-        group_slot[group_target][i]       <= slot_anchor[i][AN_SLOT +: 4];
-        group_lane[group_target][i]       <= slot_anchor[i][AN_LANE +: 5];
-        group_list_valid[group_target][i] <= slot_anchor[i][AN_HEAD_VALID +: 4];
+        stored_opcode[i]     <= slot_anchor[i][AN_OPCODE +: 4];
+        stored_slot[i]       <= slot_anchor[i][AN_SLOT +: 4];
+        stored_lane[i]       <= slot_anchor[i][AN_LANE +: 5];
+        stored_list_valid[i] <= slot_anchor[i][AN_HEAD_VALID +: 4];
         for (int k = 0; k < LANES; k++) begin
-          group_list_ptr[group_target][i][k] <= slot_anchor[i][AN_HEAD_PTR + 7*k +: 7];
+          stored_list_ptr[i][k] <= slot_anchor[i][AN_HEAD_PTR + 7*k +: 7];
         end
       end
     end
+
+    assign group_old[g]        = stored_old;
+    assign group_opcode[g]     = stored_opcode;
+    assign group_slot[g]       = stored_slot;
+    assign group_lane[g]       = stored_lane;
+    assign group_list_valid[g] = stored_list_valid;
+    assign group_list_ptr[g]   = stored_list_ptr;
   end
 
   // WALKER JOBS
