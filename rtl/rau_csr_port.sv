@@ -35,6 +35,7 @@ module rau_csr_port (
   logic [31:0] wdata_pin;
   logic        ack_sync;
   logic        ack_pulse;
+  logic        req_seen_low;   // csr_req seen low since the transfer started
 
   // PIN FLOPS
   always_ff @(posedge clk) begin
@@ -61,16 +62,18 @@ module rau_csr_port (
   // HANDSHAKE
   always_ff @(posedge clk) begin
     if (rst) begin
-      state     <= IDLE;
-      req_level <= 1'b0;
-      ack_pulse <= 1'b0;
+      state        <= IDLE;
+      req_level    <= 1'b0;
+      ack_pulse    <= 1'b0;
+      req_seen_low <= 1'b0;
     end else begin
       ack_pulse <= 1'b0;
       case (state)
         IDLE: begin
           if (req_pin && !ack_sync && !core_reset) begin
-            req_level <= 1'b1;
-            state     <= WAIT_ACK;
+            req_level    <= 1'b1;
+            req_seen_low <= 1'b0;
+            state        <= WAIT_ACK;
           end
         end
         // A core reset in mid-transfer withdraws the request, which is then made again once the reset is over,
@@ -90,10 +93,15 @@ module rau_csr_port (
             state <= IDLE;
           end
         end
+        // The gap between two requests may be a single cycle in which the synchronised acknowledge is still high,
+        // so the gap is remembered until the acknowledge falls.
         default: begin
+          if (!req_pin) begin
+            req_seen_low <= 1'b1;
+          end
           if (ack_pulse && core_reset) begin
             state <= RETRY;
-          end else if (!ack_sync && !req_pin && !ack_pulse) begin
+          end else if (!ack_sync && (req_seen_low || !req_pin) && !ack_pulse) begin
             state <= IDLE;
           end
         end

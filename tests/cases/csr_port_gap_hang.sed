@@ -1,0 +1,1 @@
+s/(req_seen_low || !req_pin)/!req_pin/
