@@ -27,3 +27,6 @@ equivalence = tools/equivalence.sh $(1) $(TOP) $(2) $(3)
 
 # Timer: OpenSTA reads the hand-off views back, one session a thread
 timer = sta -no_splash -exit -threads 1
+
+# Power split: OpenROAD's timer, on sign-off's power run, one thread. Arguments: run folder, unit map, table, log.
+power_split = POWER_RUN=$(1) UNITS=$(2) OUT=$(3) openroad -exit -no_splash -threads 1 scripts/power_clock.tcl > $(4) 2>&1
