@@ -130,6 +130,24 @@ foreach column $column_buffers {
   }
 }
 
+# CLOCK GATE INPUTS
+# A leaf buffer that drives clock gates spread over a unit left their clock pins at up to 64 ps after extraction,
+# over the 60 ps limit and about 7 ps above this estimate. Such a buffer is sized up.
+estimate_parasitics -placement
+set gate_drivers {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set pin [get_pins [get_full_name $gate]/CLK]
+  if {[get_property $pin slew_max] < 45.0} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[string match BUF* [get_property $cell ref_name]]} { dict set gate_drivers [get_full_name $cell] 1 }
+  }
+}
+foreach driver [dict keys $gate_drivers] {
+  replace_cell [get_cells $driver] BUFx24_ASAP7_75t_L
+}
+puts "cts: [dict size $gate_drivers] tree buffers ahead of clock gates sized up"
+
 source flow/scan_order.tcl
 
 # TIMING REPAIR
