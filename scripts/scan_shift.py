@@ -2,7 +2,8 @@
 """Scan shift check of the final layout. 'expect' traces every chain in the final DEF, with the inversions on each
 link, holds the chains to the plan and writes the chain table that the shift testbench includes. 'compare' reads
 what the simulation of the netlist saw at the scan outputs and in every flop, and fails on a chain whose length,
-inversion or order differs from the layout."""
+inversion or order differs from the layout. 'cut' writes the sed script of the bad case, in which the middle flop
+of a chain takes its scan input from the net ahead of the flop before it."""
 import argparse
 import json
 import os
@@ -168,6 +169,29 @@ def compare(args):
     return 0
 
 
+# BAD CASE
+def cut(args):
+    chains = json.load(open(os.path.join(args.out, 'chains.json')))
+    flops = chains[args.chain]['flops']
+    middle = len(flops) // 2
+    text = open(args.netlist).read()
+    scan_inputs = []
+    for name in (flops[middle - 1], flops[middle]):
+        match = re.search(r' \\' + re.escape(name) + r' +\((.*?)\);$', text, re.M | re.S)
+        if not match:
+            raise ValueError(f'no instance {name} in {args.netlist}')
+        net = re.search(r'\.SI\(([^()]*)\)', match.group(1))
+        if not net:
+            raise ValueError(f'{name} has no SI connection in {args.netlist}')
+        scan_inputs.append(net.group(1).strip())
+    if scan_inputs[0] == scan_inputs[1]:
+        raise ValueError(f'{flops[middle - 1]} and {flops[middle]} share a scan input')
+    pattern = re.sub(r'([][.$\\/*])', r'\\\1', flops[middle])
+    print(f'# Chain {args.chain} skips {flops[middle - 1]}: {flops[middle]} takes its scan input from the net ahead of it')
+    print(f'/ \\\\{pattern} /,/;$/s/\\.SI({re.escape(scan_inputs[1])})/.SI({scan_inputs[0]})/')
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest='command', required=True)
@@ -177,9 +201,13 @@ def main():
     compare_parser = commands.add_parser('compare', help='compare the simulation with the chain table')
     compare_parser.add_argument('trace', help="the shift testbench's output")
     compare_parser.add_argument('--out', required=True, help='folder of the chain table')
+    cut_parser = commands.add_parser('cut', help='write the sed script of the bad case')
+    cut_parser.add_argument('netlist')
+    cut_parser.add_argument('--chain', type=int, default=7)
+    cut_parser.add_argument('--out', required=True, help='folder of the chain table')
     args = parser.parse_args()
     try:
-        return expect(args) if args.command == 'expect' else compare(args)
+        return {'expect': expect, 'compare': compare, 'cut': cut}[args.command](args)
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f'scan_shift: FAIL: {error}')
         return 1

@@ -1,2 +1,2 @@
-# The reset term of the enable register's load select is tied off, so enable keeps its unknown start value
-/ AO32x1_ASAP7_75t_L _167244_ (/,/;$/s/\.B1(net4551)/.B1(1'b0)/
+# The clock gate of the register block's fields loses its enable, reset term included, so the enable register keeps its unknown start value
+/ \\u_regs\.u_access_gate\.u_icg /,/;$/s/\.ENA([^()]*)/.ENA(1'b0)/
