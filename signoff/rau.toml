@@ -118,3 +118,10 @@ names = [
   "net_rsp_rx_flit[63]"
 ]
 reason = "a received response flit is matched by its batch ID, flit index and the low source bits; its destination, slot valid and CAS flags repeat what the batch table holds, and the rest of its header is 0"
+
+# OWN TARGETS
+# Power outside the register files, on the workload: 15% below release 1.0 (53.0 mW).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 45.0
