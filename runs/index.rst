@@ -146,6 +146,42 @@ hold the worst of both corners, unless a cell says otherwise.
      - 0
      - 20,166 cells in sign-off
      - 113,969 synthesized, 142,400 placed
+   * - base, scan chains in clock-tree order (flow of commit 9a516f1), sign-off power, slack, electrical
+     - GDS
+     - sign-off +30.7
+     - 0
+     - sign-off +3.3
+     - none
+     - 0
+     - not recorded
+     - 125,000 final
+   * - drop, same flow
+     - GDS
+     - sign-off +19.9
+     - 0
+     - sign-off +8.3
+     - none
+     - 0
+     - not recorded
+     - 134,085 final
+   * - base, clock gates (RTL of commit c303e2f, flow of commit 1aa054c), sign-off power, slack, electrical
+     - GDS
+     - sign-off +8.0
+     - 0
+     - sign-off +0.3
+     - none
+     - 0
+     - not recorded
+     - 100,938 synthesized, 120,239 final
+   * - drop, same RTL and flow
+     - GDS
+     - sign-off +12.0
+     - 0
+     - sign-off +4.8
+     - none
+     - 0
+     - not recorded
+     - 109,025 synthesized, 128,761 final
 
 Run on the final grid (RTL of d100a64, flow of commit fc5569c): placed -6.1 ps (TNS -0.01 ns) with
 timing repair at placement, sign-off setup +23.1 ps and hold +8.1 ps on the routed layout, router DRC
@@ -176,3 +212,4 @@ Records
    drop_flow
    power_grid
    release
+   power

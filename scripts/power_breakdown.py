@@ -119,11 +119,13 @@ def main():
 
     # ROWS
     rows = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
+    counts = collections.Counter()
     flavour_leakage = collections.Counter()
     flavour_cells = collections.Counter()
     totals = [0.0, 0.0, 0.0]
     macro_total = 0.0
     macro_clock = 0.0
+    instances = 0
     for name, (cell, internal, switching, leakage, total) in power.items():
         if unit_cells.PHYSICAL.match(cell):
             continue
@@ -134,6 +136,7 @@ def main():
         unit = units.get(name)
         if unit is None:
             fail(f'{name} has no unit in {args.units}')
+        instances += 1
         flavour = cell.rsplit('_', 1)[-1]
         flavour_leakage[flavour] += leakage
         flavour_cells[flavour] += 1
@@ -148,6 +151,7 @@ def main():
         elif REGISTER.match(cell):
             pin = clock[name][1]
             rows[('clock network', 'register clock pins')][0] += pin
+            counts[('clock network', 'register clock pins')] += 1
             figures = [internal - pin, switching, leakage]
             key = ('register data', unit)
         elif unit == unit_cells.SCAN:
@@ -158,6 +162,7 @@ def main():
             key = ('combinational logic', unit)
         for index in range(3):
             rows[key][index] += figures[index]
+        counts[key] += 1
 
     # CLOCK GATING
     coverage = collections.defaultdict(lambda: collections.Counter())
@@ -202,14 +207,17 @@ def main():
     for group in order:
         keys = sorted((key for key in rows if key[0] == group), key=lambda key: -sum(rows[key]))
         subtotal = sum(sum(rows[key]) for key in keys)
-        body.append([f'**{group}**', '', '', '', f'**{subtotal:.2f}**'])
+        body.append([f'**{group}**', '', '', '', '', f'**{subtotal:.2f}**'])
         for key in keys:
             internal, switching, leakage = rows[key]
-            body.append([key[1], f'{internal:.2f}', f'{switching:.2f}', f'{leakage:.3f}', f'{internal + switching + leakage:.2f}'])
-    body.append(['**outside the register files**', f'{totals[0]:.2f}', f'{totals[1]:.2f}', f'{totals[2]:.3f}',
-                 f'**{outside:.2f}**'])
-    body.append(['register files, Liberty part (clock pins)', '', '', '', f'{macro_total:.2f} ({macro_clock:.2f})'])
-    table(f'Power of {args.label} (mW, typical corner, workload)', ['part', 'internal', 'switching', 'leakage', 'total'], body)
+            cells = f'{counts[key]:,}' if counts[key] else ''
+            body.append([key[1], cells, f'{internal:.2f}', f'{switching:.2f}', f'{leakage:.3f}',
+                         f'{internal + switching + leakage:.2f}'])
+    body.append(['**outside the register files**', f'{instances:,}', f'{totals[0]:.2f}', f'{totals[1]:.2f}',
+                 f'{totals[2]:.3f}', f'**{outside:.2f}**'])
+    body.append(['register files, Liberty part (clock pins)', '32', '', '', '', f'{macro_total:.2f} ({macro_clock:.2f})'])
+    table(f'Power of {args.label} (mW, typical corner, workload)',
+          ['part', 'cells', 'internal', 'switching', 'leakage', 'total'], body)
 
     body = [[flavour, f'{flavour_cells[flavour]:,}', f'{flavour_leakage[flavour]:.3f}']
             for flavour in sorted(flavour_cells)]
@@ -232,6 +240,7 @@ def main():
         handle.write('\n'.join(lines))
     figures = {'outside_mw': round(outside, 3), 'register_files_liberty_mw': round(macro_total, 3),
                'rows': {f'{key[0]}/{key[1]}': round(sum(value), 3) for key, value in rows.items()},
+               'cells': {f'{key[0]}/{key[1]}': count for key, count in counts.items()},
                'registers': dict(all_count)}
     if args.json:
         json.dump(figures, open(args.json, 'w'), indent=1)
