@@ -327,8 +327,9 @@ Sign-off, which times the same path with the port driver, reads +3.2 ps of hold 
 times this input against the model's hold constraint with its own driver. Without any driver delay
 the constraint is missed by 4.5 ps at FF.
 
-The block's hold margin is small: sign-off reads +3.4 ps (base) and +2.3 ps (drop) of hold at FF, in the runs
-that the README's table names. A top that times the block flat, with its own clock tree ahead of the clock
+The block's hold margin is small: sign-off reads +3.4 ps (base) and +2.3 ps (drop) of hold at FF at release
+1.0, and +0.3 ps and +4.8 ps on the layouts with the clock gates of the power recovery (the runs that the
+README names). A top that times the block flat, with its own clock tree ahead of the clock
 ports and its own parasitics at the signal ports, may read hold inside the block a few picoseconds worse than
 the block alone. That was not measured, since this repository holds no top. The top should time hold at the
 fast corner with the block's netlist and SPEF as well, and not only through the timing model.

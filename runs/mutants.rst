@@ -36,3 +36,32 @@ It is the base's survivor 20 at the same pin: the write clock of queue macro 10 
 net it gives differs because the drop's executor lane has a further clock gate, whose clock net the netlist
 names. The argument above applies unchanged, since the drop's patches leave the queues and the batcher as they
 are; it rests on reading the RTL, and no test was added.
+
+The RTL of commit c303e2f
+-------------------------
+
+The clock gates and the register-port fix changed the RTL, so sign-off drew new mutants. In the CI run of commit
+2a15d39 (``make ci`` on a clean clone) both revisions met both bars: the base caught 93.3% of all mutants and 95.0%
+of the control mutants, the drop 93.3% and 90.0%. Lines were 100% covered and branches 99.1% (base) and 99.2%
+(drop). The survivors:
+
+.. code-block:: text
+
+   base survivor 11 (all): rtl/rau_batch_table.sv:245: '!reserved[id]' inverted in
+     '!reserved[id] && inflight[id] == 2'b00', in the logic of u_batch_table.candidate
+   base survivor 20 (all): rtl/rau_rf64x64.sv:13: u_executor.g_lane[0].u_lane.u_gate_issue.clk inverted at pin
+     wclk of u_queues.u_queue_10.u_macro
+   base survivor 105 (control): rtl/rau_batch_table.sv:209: 'bt_clear_en && bt_clear_id == 8'(16 * group + k)'
+     stuck at 0 as the condition of 'group_inflight[k][bt_clear_flit] <= 1'b0;', in the logic of
+     u_batch_table.g_id_group[10].group_inflight
+   drop survivor 112 (control): rau_batcher.sv:299: 'read_dest[1:0] == 2'(m / 4)' stuck at 1, in the logic of
+     u_batcher.q_rd_en
+
+The drop's survivors 12, 21 and 104 are the base's 11, 20 and 105. Survivor 20 is the one above. Of the others,
+only what each mutant changes was read from the RTL; why the bench misses it was not analysed.
+
+* Survivor 11 lets the pick of a free batch ID take one that is still reserved.
+* Survivor 105 stops the in-flight bits of IDs 160 to 175 from clearing.
+* Survivor 112 enables the read of every queue macro of a destination group in place of one column.
+
+The testbench is locked, so no test was added for them; they are listed in the README.
