@@ -450,15 +450,17 @@ ci: layouts
 # SIGN-OFF
 # Each revision's whole sign-off run, with --record by default, which writes its figures to runs/signoff.csv. A
 # release is the same target with SIGNOFF_FLAGS=--release, which compares the figures with that record instead and
-# lets nothing stay open. The project's own checks and the hand-off views run after it whatever its verdict, and the
-# target then fails if sign-off did not end in PASS or OPEN.
+# lets nothing stay open. The project's own checks, the hand-off views and the power breakdown of its power run follow
+# whatever its verdict, and the target then fails if sign-off did not end in PASS or OPEN.
 SIGNOFF_FLAGS ?= --record
 signoff-base: final
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) own-checks views views-bad || status=1; exit $$status
+	  $(MAKE) own-checks views views-bad || status=1; \
+	  $(MAKE) power-breakdown POWER_RUN=$(SIGNOFF_OUT)/rau-base || status=1; exit $$status
 signoff-drop: final drop-final
 	status=0; signoff run $(DROP_SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) drop-checks drop-views drop-views-bad || status=1; exit $$status
+	  $(MAKE) drop-checks drop-views drop-views-bad || status=1; \
+	  $(MAKE) drop-power-breakdown POWER_RUN=$(SIGNOFF_OUT)/rau-drop || status=1; exit $$status
 # Both revisions, one after the other once both layouts are built side by side. Two whole runs side by side
 # need more than this machine's 47 GB: in one such run the kernel stopped the drop's sign-off for memory.
 signoff: layouts

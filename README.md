@@ -5,20 +5,33 @@ scratchpads, ships them in batches over the cluster network, executes the atomic
 for its own scratchpad, and returns each lane's old value. ASAP7, 1.05 GHz, one flat level `rau`
 with 32 register-file macros, in two revisions: `base`, and `drop`, the final RTL drop with packed
 FP16x2 and BF16x2 add, built as an ECO on the base's floorplan. The specification is in `doc/`.
-**Release 1.0 is commit 080ea45.** Both revisions are signed off: one
-`make signoff SIGNOFF_FLAGS=--release JOBS=4` from a clean checkout of that commit rebuilt both to GDS,
+**Release 1.0 is commit 080ea45.** Both revisions are signed off at that commit: one
+`make signoff SIGNOFF_FLAGS=--release JOBS=4` from a clean checkout rebuilt both to GDS,
 and `signoff run --release` gave SIGNOFF PASS on each (base 29 checks, record 24 of 24; drop 30 checks,
 record 33 of 33). Every own check, bad case and hand-off view of both passed in the same run, which
 ended with exit status 0 after 5 h 51 min (`runs/release.rst`).
 
-The base revision's RTL was frozen at commit 56415f7 (RTL freeze). One change followed, for a
-review finding: `lsu_req_ready` falls with the core reset pin (commit 9bbfb43, design review row D4).
+**Release 1.1 (power recovery) is not declared yet.** Its changes have landed: clock gates on the
+register groups that load in few cycles, scan chains stitched in clock-tree order, and a register-port
+fix. They take the power outside the register files from 52.95 to 41.88 mW in the base and from
+57.48 to 45.85 mW in the drop, by sign-off's power check, below each revision's goal (45.0 and
+48.9 mW). These figures come from `signoff run --only power,slack,electrical` on layouts of the RTL
+of commit c303e2f and the flow of commit 1aa054c (`runs/power.rst`). The whole release run of both
+revisions has not been made on these commits, so release 1.0 stays the signed-off state.
+
+The base revision's RTL was frozen at commit 56415f7 (RTL freeze). Three changes followed, each with
+its reason in the specification: `lsu_req_ready` falls with the core reset pin (commit 9bbfb43,
+design review row D4), the clock gates (commit ed16cbf, the power breakdown in `runs/power.rst`),
+and the register port's exit after a one-cycle gap in `csr_req` (commit c303e2f). The base RTL is
+that of commit c303e2f, and the drop's RTL patch in `eco/` applies to it unchanged, since it touches
+only the executor.
 
 ![cells by unit](runs/units.png)
 
-Figures are from that release run of commit 080ea45 (base RTL of commit 9bbfb43, the drop as that
-RTL with the patches of `eco/`). `runs/` holds the records, and `runs/signoff.csv` the figures that
-sign-off's `--record` runs wrote and the release compared against.
+The table gives release 1.0's figures, from that release run of commit 080ea45 (base RTL of commit
+9bbfb43, the drop as that RTL with the patches of `eco/`). `runs/` holds the records.
+`runs/signoff.csv` holds the figures of the latest `--record` runs, on the layouts of RTL c303e2f and flow
+1aa054c, which the next release run compares against.
 
 | target | specification | base | drop | run |
 |---|---|---|---|---|
@@ -47,18 +60,45 @@ sign-off's `--record` runs wrote and the release compared against.
 The clock-tree row of the own check reads the tree with extracted wires at the slow corner, from
 late arrivals; sign-off's clocks row gives its own skew figure.
 
+Release 1.1's changes, measured on the layouts of RTL c303e2f and flow 1aa054c (sign-off's `--only`
+runs and the own checks; `runs/power.rst`):
+
+| figure | base, 1.0 | base, now | drop, 1.0 | drop, now | run |
+|---|---|---|---|---|---|
+| power outside the register files (goal) | 52.95 mW | 41.88 mW (at most 45.0) | 57.48 mW | 45.85 mW (at most 48.9) | sign-off power |
+| power, total | 310.29 mW | 299.17 mW | 314.87 mW | 303.15 mW | sign-off power |
+| clock network (tree, gates, register clock pins) | 25.54 mW | 16.57 mW | 26.92 mW | 17.72 mW | `make power-breakdown` |
+| registers behind a clock gate | 9,331 of 20,721 | 16,829 of 20,722 | 10,283 of 21,678 | 17,781 of 21,679 | `make power-breakdown` |
+| setup, hold (all 42 mode and corner items) | +31.7, +3.4 ps | +8.0, +0.3 ps | +7.1, +2.3 ps | +12.0, +4.8 ps | sign-off slack |
+| slew, capacitance, fanout | pass | pass | pass | pass | sign-off electrical |
+| scan-only cells (links and scan enable tree) | 9,596 | 1,918 | 10,390 | 2,377 | `make power-breakdown` |
+| cells | 106,049 synthesized, 132,496 final | 100,938, 120,239 | 113,969, 142,400 | 109,025, 128,761 | synthesis, `make units` |
+| placement utilisation | 53.1% | 52.2% | 56.4% | 55.1% | `make check-floorplan` |
+| clock-pin slew at most 60 ps, scan shift, four-state reset, identity | pass | pass | pass | pass | own checks |
+| mutants (all, control) | 96.7%, 100% | 93.3%, 95.0% | 96.7%, 100% | 93.3%, 90.0% | sign-off mutants |
+
 ## Open
 
+- Release 1.1 is not declared: the whole `make signoff SIGNOFF_FLAGS=--release` of both revisions has not
+  been run on the commits above, so neither revision is signed off with these changes.
+- The drop's placement utilisation fell by 1.3 points (56.4% to 55.1%), more than the one point that the
+  power work was to hold, because the clock gates replace the load-enable multiplexers of the gated registers.
+  The base fell by 0.9 points. The own floorplan check (58% +-3 for the drop) passes.
+- The base's hold slack at the fast corner is +0.3 ps (drop +4.8 ps). `doc/integration.rst` asks the top
+  to time hold flat with the block's netlist and SPEF.
 - The register files' timing and power rest on typical-only views and are estimates; sign-off's slack,
   power and ir checks say so in their notes.
-- The drop's rtl check rests 2 of its 70,551 compare points (`u_completion.cmpl_free_count[1:2]`) on
-  20,000 random cycles, not a proof (sign-off's note; the check passes).
-- Each revision keeps one surviving mutant at the same queue-macro write-clock pin (`runs/mutants.rst`).
-- The hold margin at FF is small (+3.4 ps base, +2.3 ps drop); `doc/integration.rst` asks the top to
-  time hold flat with the block's netlist and SPEF.
-
-Closed: CI took 29 min 45 s (1,785 s) on a clean clone of commit a6c8c62 with an empty HOME, beside the
-release run's base sign-off; the two check chains ended 7 s apart.
+- At release 1.0, sign-off's rtl check rested 2 compare points (`u_completion.cmpl_free_count[1:2]`) on
+  20,000 random cycles in both revisions (of 67,680 points in the base and 70,551 in the drop). It is
+  sign-off's note, and the check passed; it has not been run on the RTL of c303e2f. The project's equivalence check (`make equivalence EQUIV_STAGE=7_eco`, in the own checks of
+  both revisions) proves the final netlist equal to the RTL from reset, these registers included.
+- Surviving mutants, with the bars met: in both revisions the queue-macro write-clock pin (as at release
+  1.0), the batch table's free-ID pick with `!reserved[id]` inverted, and the clear of ID group 10's
+  in-flight bit stuck at 0; in the drop also a queue read enable that reads every column of a destination
+  group (`runs/mutants.rst`). The testbench is locked, so no test was added.
+- The whole-block equivalence of the old netlist to the new RTL gave no answer (exit 2), because the tool
+  pairs no new gate with an old load enable. The return and completion modules were proved equal to their
+  old versions module by module, outside the flow.
 
 ## Use
 
@@ -68,6 +108,8 @@ project's own checks with their bad cases. Open items stand in `signoff/pending`
 `make signoff` runs the whole sign-off of both revisions, one after the other, with the own checks
 and the hand-off views (`make signoff-base`, `make signoff-drop` for one); by default it records
 the figures (`--record`), and `make signoff SIGNOFF_FLAGS=--release` makes the release run instead.
+`make power-run power-breakdown` runs sign-off's power check on the final layout and splits its figure
+(`runs/power.rst`), and `make check-csr-port` runs the register port's directed testbench.
 `make views` builds the hand-off views of a
 revision (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) under
 `BUILD/views` and reads each back; `doc/integration.rst` describes them. `make model` runs the
