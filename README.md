@@ -100,6 +100,9 @@ runs and the own checks; `runs/power.rst`):
   pairs no new gate with an old load enable. The return and completion modules were proved equal to their
   old versions module by module, outside the flow.
 
+Closed: CI (`.ci/run`, `make ci`) passed on a clean clone of commit 02fabea with an empty HOME, alone on the
+machine, in 1,999 s (33 min 19 s).
+
 ## Use
 
 Test command (CI): `make ci`. It builds both revisions to GDS side by side, runs the bench,
