@@ -310,6 +310,34 @@ check-csr-port-bad: $(CSR_PORT_TB) rtl/rau_csr_port.sv tests/cases/csr_port_gap_
 	! cmp -s rtl/rau_csr_port.sv $(BUILD)/csr_port_bad/rau_csr_port.sv
 	! $(call netlist_sim,$(BUILD)/csr_port_bad/sim.log,$(CSR_PORT_TB) $(BUILD)/csr_port_bad/rau_csr_port.sv,rau_csr_port_tb)
 	grep -m 1 'has no csr_ack within 12 reg_clk cycles' $(BUILD)/csr_port_bad/sim.log
+
+# Gap sweep: the port against a core side on core_clk, for four core clock periods and gaps of 1 to 4 reg_clk
+# cycles. The port must never hang. Release 1.0's port, read from its commit, must hang exactly where its exit
+# rule predicts: the gap is shorter than the number of reg_clk edges up to the first one after the core's
+# acknowledge falls, at most ceil(3 * core period / reg period) in a simulation without metastability.
+.PHONY: check-csr-port-gap check-csr-port-gap-release-1.0
+RELEASE_1_0 := 080ea45
+CSR_GAP_TB := rtl/rau_sync.sv tests/csr_port/rau_csr_port_gap_tb.sv
+csr_gap_hangs = awk '/^csr_port_gap: core_clk_ps/ { points++; if ($$9 > 0) print $$3, $$5 } \
+  /^csr_port_gap: DONE/ { done = 1 } END { if (!done || points != 16) { print "incomplete"; exit 1 } }' $(1)
+csr_gap_rule = awk '/^csr_port_gap: core_clk_ps/ { if ($$5 < int((3 * $$3 + 4999) / 5000)) print $$3, $$5 }' $(1)
+check-csr-port-gap: $(CSR_GAP_TB) rtl/rau_csr_port.sv
+	rm -rf $(BUILD)/csr_port_gap && mkdir -p $(BUILD)/csr_port_gap
+	$(call netlist_sim,$(BUILD)/csr_port_gap/sim.log,$(CSR_GAP_TB) rtl/rau_csr_port.sv,rau_csr_port_gap_tb)
+	$(call csr_gap_hangs,$(BUILD)/csr_port_gap/sim.log) > $(BUILD)/csr_port_gap/hangs.txt
+	test ! -s $(BUILD)/csr_port_gap/hangs.txt
+	grep -c '^csr_port_gap: core_clk_ps' $(BUILD)/csr_port_gap/sim.log
+check-csr-port-gap-release-1.0: $(CSR_GAP_TB)
+	rm -rf $(BUILD)/csr_port_gap_1.0 && mkdir -p $(BUILD)/csr_port_gap_1.0
+	git cat-file -e $(RELEASE_1_0)^{commit} || (echo "commit $(RELEASE_1_0) of release 1.0 is not in this clone"; exit 1)
+	git show $(RELEASE_1_0):rtl/rau_csr_port.sv > $(BUILD)/csr_port_gap_1.0/rau_csr_port.sv
+	! cmp -s rtl/rau_csr_port.sv $(BUILD)/csr_port_gap_1.0/rau_csr_port.sv
+	$(call netlist_sim,$(BUILD)/csr_port_gap_1.0/sim.log,$(CSR_GAP_TB) $(BUILD)/csr_port_gap_1.0/rau_csr_port.sv,rau_csr_port_gap_tb)
+	$(call csr_gap_hangs,$(BUILD)/csr_port_gap_1.0/sim.log) > $(BUILD)/csr_port_gap_1.0/hangs.txt
+	$(call csr_gap_rule,$(BUILD)/csr_port_gap_1.0/sim.log) > $(BUILD)/csr_port_gap_1.0/rule.txt
+	test -s $(BUILD)/csr_port_gap_1.0/hangs.txt
+	diff $(BUILD)/csr_port_gap_1.0/rule.txt $(BUILD)/csr_port_gap_1.0/hangs.txt
+	cat $(BUILD)/csr_port_gap_1.0/hangs.txt
 EQUIV_STAGE ?= 4_place
 $(BUILD)/4_place.v $(BUILD)/4_place.def: $(BUILD)/4_place.odb
 $(BUILD)/6_route.v $(BUILD)/6_route.def: $(BUILD)/6_route.odb

@@ -122,6 +122,57 @@ credits. A credit count written after the first rise of ``ENABLE`` does not reac
 next cluster reset returns both registers to 8, so other counts are written again after it, before
 ``ENABLE`` is set.
 
+Register port gap on release 1.0
+--------------------------------
+
+Release 1.0's register port can stop answering when ``csr_req`` comes back too soon after an
+acknowledge. Release 1.1 (commit c303e2f) removes this, so the note applies only to a chip that
+still holds release 1.0.
+
+After each ``csr_ack`` the port waits for a rising edge of ``reg_clk`` at which it sees both
+``csr_req`` low (one flop behind the pin) and the core's acknowledge level low (two synchroniser flops
+behind the core). On release 1.0 both had to be low at the same edge. If ``csr_req`` is already high
+again when the synchronised acknowledge falls, the port stays in that state. The next request then gets
+no ``csr_ack``, and nothing more happens while ``csr_req`` stays high. If the SoC drops ``csr_req``
+again, the port leaves that state once it sees ``csr_req`` low and takes the request when it is raised once
+more.
+
+The core drops its acknowledge at the third ``core_clk`` edge after the request level falls, and at the
+fourth if its first synchroniser flop misses the level. The request level falls at the ``reg_clk`` edge
+that raises ``csr_ack``, so on release 1.0 the SoC must keep ``csr_req`` low for at least
+1 + floor(4 x T(core_clk) / T(reg_clk)) ``reg_clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``
+     - ``reg_clk``
+     - ``csr_req`` low on release 1.0
+   * - 1.05 GHz (the specification's)
+     - 200 MHz
+     - 1 cycle, as *Interface* allows (the acknowledge falls within 3.8 ns of the 5 ns)
+   * - 800 MHz
+     - 200 MHz
+     - 2 cycles
+   * - 400 MHz
+     - 200 MHz
+     - 3 cycles
+   * - stopped after the transfer
+     - any
+     - until ``core_clk`` runs again
+
+So at the specification's clocks the one-cycle gap completes on release 1.0 too. The hang needs a
+``core_clk`` below about 800 MHz, or stopped, while the register port is in use. The gap sweep
+(``make check-csr-port-gap-release-1.0``) runs release 1.0's port against a core side on ``core_clk``
+without metastability and sees the hang exactly at a gap below ceil(3 x T(core_clk) / T(reg_clk))
+cycles: one cycle at 400 MHz, one and two cycles at 200 MHz, none at 801 MHz or 1.05 GHz.
+
+The locked testbench runs ``core_clk`` at 1.05 GHz and cannot show the hang. The directed port
+testbench in the own checks (``make check-csr-port``) acknowledges two ``reg_clk`` cycles after the
+request level falls and drives one-cycle gaps; on release 1.0's port it stops at the second transfer
+with no ``csr_ack``, and its bad case puts back release 1.0's exit rule. The gap sweep on the current
+port (``make check-csr-port-gap``) sees no hang at any of its 16 points.
+
 What the SM must guarantee
 --------------------------
 
@@ -167,8 +218,8 @@ Revisions
 
 Two revisions are delivered. The base goes to integration first. The drop adds FP16x2 and BF16x2 add
 in the executor and is placed and routed on the base's floorplan, with identical outline, pins, macro
-placement and power grid, so it replaces the base without a change at the chip level. The flow does
-not yet compare pins, macro locations and grid between the two, since the drop has not been built.
+placement and power grid, so it replaces the base without a change at the chip level. ``make check-identity`` compares the
+pins, macro locations and grid of the two layouts.
 The sign-off state of each revision is given in the README and in runs/.
 
 Hand-off views
