@@ -25,6 +25,10 @@ netlist_sim = poppy sim $(2) --top $(3) $(if $(4),-I$(4)) -nospecify --timescale
 # Equivalence: eqcheck, from a script of its own
 equivalence = tools/equivalence.sh $(1) $(TOP) $(2) $(3)
 
+# Equivalence of single modules with their source at a release: eqcheck, from a script of its own, with Yosys
+# reading the new RTL. Arguments: output folder, release commit, RTL folder, equal or differ, modules.
+gate_equivalence = tools/gate_equivalence.sh $(1) $(2) $(3) $(4) $(5)
+
 # Timer: OpenSTA reads the hand-off views back, one session a thread
 timer = sta -no_splash -exit -threads 1
 
