@@ -16,7 +16,8 @@ SETTINGS := flow/settings.tcl
 
 .PHONY: bench mutants layout-checks own-checks layouts ci-base-layout ci-function-drop ci signoff signoff-base signoff-drop all synth floorplan pdn scan place cts route eco final views views-bad report picture units macro-columns early check-floorplan check-floorplan-bad check-cells \
         check-cells-bad check-constraints check-constraints-bad check-clocks check-clocks-bad bumps check-bumps equivalence equivalence-bad \
-        check-scan check-scan-bad check-xstate check-xstate-bad check-csr-port check-csr-port-bad power-run power-breakdown clean FORCE
+        check-scan check-scan-bad check-xstate check-xstate-bad check-csr-port check-csr-port-bad power-run power-breakdown \
+        gate-equivalence gate-equivalence-bad clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -353,6 +354,22 @@ equivalence-bad: $(BUILD)/$(EQUIV_STAGE).v tools/equivalence.sh tests/cases/netl
 	sed -f tests/cases/netlist_csr_ack_inverted.sed $(BUILD)/$(EQUIV_STAGE).v > $(BUILD)/bad/netlist.v
 	! cmp -s $(BUILD)/$(EQUIV_STAGE).v $(BUILD)/bad/netlist.v
 	status=0; $(call equivalence,$(BUILD)/bad,$(BUILD)/bad/netlist.v,$(RTL)) || status=$$?; test $$status -eq 1
+
+# GATE EQUIVALENCE
+# Each module that gained clock gates after release 1.0, proved equal to its source at that release, with every gate
+# read as the load enable of its registers. One proof at a time, each with a wall budget of 600 s. The bad case
+# takes the take out of the departure unit's anchor gate in a copy of the RTL, which must then be found unequal.
+GATED_MODULES := rau_return rau_completion rau_free_list rau_records rau_batch_table rau_batcher rau_depart rau_regs
+GATE_EQUIV := build/gate_equivalence
+gate-equivalence: $(RTL) design.json tools/gate_equivalence.sh
+	$(call gate_equivalence,$(GATE_EQUIV),$(RELEASE_1_0),rtl,equal,$(GATED_MODULES))
+gate-equivalence-bad: $(RTL) design.json tools/gate_equivalence.sh tests/cases/gate_enable_missing_load.sed
+	rm -rf $(GATE_EQUIV)/bad
+	mkdir -p $(GATE_EQUIV)/bad/rtl
+	cp $(RTL) $(GATE_EQUIV)/bad/rtl/
+	sed -f tests/cases/gate_enable_missing_load.sed rtl/rau_depart.sv > $(GATE_EQUIV)/bad/rtl/rau_depart.sv
+	! cmp -s rtl/rau_depart.sv $(GATE_EQUIV)/bad/rtl/rau_depart.sv
+	$(call gate_equivalence,$(GATE_EQUIV)/bad,$(RELEASE_1_0),$(GATE_EQUIV)/bad/rtl,differ,rau_depart)
 
 clean:
 	rm -rf $(BUILD)
