@@ -68,13 +68,19 @@ Clock gates on registers that load rarely
    load when their lane takes an entry, so their registers now hold the last departure instead of the head's
    current values; nothing reads them outside ``leave``. Groups that load in most cycles have no gate: the
    pin registers, the walkers (71% in the workload) and the completion skid buffer (one entry written in every
-   cycle). The gated registers load exactly when they did, so the function at the ports is unchanged. The
-   return and completion modules were each proved equal to their old versions by the equivalence tool, with
-   gates taken as enables. The whole block's old netlist against the new RTL gave no answer (the gated
-   registers are renamed and the tool pairs no gate with an old enable). The batch table, batcher, record
-   free lists, register block and departure pointers ran side by side with their old versions on random
-   inputs, outside the project, in 30 runs of 200,000 cycles with equal outputs. The departure lanes, gated
-   last, rest on the bench, the equivalence of the new netlist to the new RTL and sign-off's rtl check.
+   cycle). The gated registers load exactly when they did, so the function at the ports is unchanged.
+
+   ``make gate-equivalence`` proves each of the eight modules that gained gates equal to its source at
+   release 1.0 (commit 080ea45), read from the history, with ``scan_en`` at 0 and each gate read as the load
+   enable of the registers behind it. The equivalence tool pairs the registers one to one in the completion
+   table, the record free lists, the records and the batcher. The departure unit is compared at its ports from
+   a reset of both designs, since its lanes now keep values that nothing reads, and so are the return path,
+   the batch table and the register block, whose release reads past the end of an array (the return path's
+   out-of-range read is taken as don't-care, as in the whole-block check). In the run of 12:32 UTC on
+   26 December (commit cb76d1b) all eight were equal, exit 0, in 114 s, the departure unit taking 62 s.
+   ``make gate-equivalence-bad`` takes the take out of the departure anchor gate in a copy of the RTL, and that
+   copy was found unequal at ``pop_count`` (exit 1, 13 s). The whole block's old netlist against the new RTL
+   gave no answer (the gated registers are renamed, and the tool pairs no gate with an old enable).
 
    The gates replace the load-enable multiplexers of these registers, so synthesis gives 5,111 fewer cells in
    the base (100,938) and 4,944 fewer in the drop (109,025), and the placement utilisation falls from 53.1% to
