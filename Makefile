@@ -481,14 +481,16 @@ drop-checks: final drop-final
 # The two revisions are built side by side, each at the thread count of tools/tools.mk. Then the checks run in two
 # serial chains side by side: the base's sign-off layout checks, and the function checks of both revisions with the
 # drop's layout checks and the base's own checks. In the CI run of commit 6683a14 the first chain took 21 min and the
-# second 16.5 min with the base's own checks (3.7 min) in the first; they now end the second. Stamps are safe from two
-# makes at once, and no stage is rebuilt by then.
+# second 16.5 min with the base's own checks (3.7 min) in the first; they now end the second. The two revisions'
+# mutant runs (8.8 and 9.8 min one after the other) now run side by side at the head of the second chain. Stamps are
+# safe from several makes at once, and no stage is rebuilt by then.
 layouts:
 	$(MAKE) -j2 final drop-final
 ci-base-layout:
 	$(MAKE) -j1 layout-checks
 ci-function-drop:
-	$(MAKE) -j1 mutants drop-mutants drop-checks own-checks
+	$(MAKE) -j2 mutants drop-mutants
+	$(MAKE) -j1 drop-checks own-checks
 ci: layouts
 	$(MAKE) -j2 ci-base-layout ci-function-drop
 
