@@ -14,8 +14,10 @@ The base revision's RTL is frozen at commit 56415f7, which fixes the outline. Fr
 to the base RTL needs a reason from a report, a review or a failing test, and the reason is recorded
 in the run records or in these documents. Three changes followed: ``lsu_req_ready`` falls with the core reset
 pin (commit 9bbfb43, design review row D4), the clock gates of the power recovery (commit ed16cbf, for
-the power breakdown in the run records), and the register port's exit from a transfer after a gap of
-one ``reg_clk`` cycle (commit c303e2f, a hang found by a simulation of the old and new RTL side by side).
+the power breakdown in the run records), and the register port's exit from a transfer after a short gap
+in ``csr_req`` (commit c303e2f). The old port hung when ``csr_req`` rose again before the core's
+acknowledge had fallen, which a side-by-side simulation of the old and new RTL showed with a slow core
+side (*Integration notes*, section Register port gap on release 1.0).
 The base RTL is now that of commit c303e2f.
 
 The ports and registers are specified in *Interface*, and the chip-level requirements in
