@@ -182,6 +182,26 @@ hold the worst of both corners, unless a cell says otherwise.
      - 0
      - not recorded
      - 109,025 synthesized, 128,761 final
+   * - release 1.1: base, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 531321c,
+       SIGNOFF PASS with ``--release``
+     - GDS, whole sign-off with ``--release``, own checks, views
+     - sign-off +8.0
+     - 0
+     - sign-off +0.3
+     - none
+     - 0
+     - 17,869 cells in sign-off
+     - 100,938 synthesized, 120,239 placed
+   * - release 1.1: drop, same make run; every check that ended passed, the constraint audit had not ended
+       after 3 h 25 min
+     - GDS, sign-off up to its audit
+     - sign-off +12.0
+     - 0
+     - sign-off +4.8
+     - none
+     - 0
+     - not recorded
+     - 109,025 synthesized, 128,761 final
 
 Run on the final grid (RTL of d100a64, flow of commit fc5569c): placed -6.1 ps (TNS -0.01 ns) with
 timing repair at placement, sign-off setup +23.1 ps and hold +8.1 ps on the routed layout, router DRC

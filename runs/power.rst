@@ -136,10 +136,15 @@ both revisions, in the order in which it landed. Power is outside the register f
      - +11.5 / +4.6
      - +17.5 / +5.5
    * - and tree buffers ahead of gates sized up (flow of commit 1aa054c)
-     - **41.88**
-     - **45.85**
+     - 41.88
+     - 45.85
      - +8.0 / +0.3
      - +12.0 / +4.8
+   * - release run of commit 531321c (the base's whole sign-off with ``--release``)
+     - **41.88**
+     - not read
+     - +8.0 / +0.3
+     - passed, not read
 
 The register-port fix adds one flop, yet the base rose by 0.67 mW and the drop by 1.16 mW: synthesis of the
 changed RTL moved the whole netlist (the base went from 103,383 to 101,316 cells), and the layout with it.
@@ -151,13 +156,16 @@ The hold slack of the base at the fast corner is +0.3 ps, the smallest of all ru
 behind gates whose branches are clocked later, and the functional hold buffers rose from 1.30 to 1.92 mW
 (base), mostly at the port registers of the LSU, network and scratchpad inputs.
 
-Breakdown after the changes (runs of the last row):
+Breakdown after the changes (the base's table from the power run of the release run, last row; the drop's
+from its ``--only`` run, row above):
 
 .. include:: power_base.inc
 
 .. include:: power_drop.inc
 
-Not run: the whole sign-off of either revision on these layouts (the constraint audit, gate-level simulation,
-IR drop, DRC and LVS among its checks); the release run makes it. The timing of the new gate enables was read
-only in sign-off's slack check of the final layouts, not path by path. Glitch power is left out by sign-off's
-power check, and the register files' power is an estimate.
+The release run of commit 531321c rebuilt both layouts from a clean checkout and gave the base the same power
+and slack figures as the ``--only`` runs, with its whole sign-off passing. The drop's power and slack checks
+passed in that run, but its sign-off had not ended, so its report with their figures was not written
+(``runs/release.rst``). The timing of the new gate enables was read only in sign-off's slack check of the final
+layouts, not path by path. Glitch power is left out by sign-off's power check, and the register files' power is
+an estimate.

@@ -92,3 +92,222 @@ What the release leaves open
   ``u_completion.cmpl_free_count`` named above on 20,000 random cycles. The check passes; the note is sign-off's.
 * Each revision keeps one surviving mutant at the same queue-macro write-clock pin (``runs/mutants.rst``).
 * Sign-off's drc ran its deck on 98 of the die's 486 windows, as it does for a die of this size.
+
+Release 1.1
+===========
+
+Release 1.1 is to be commit 531321c: the RTL of commit c303e2f (clock gates and the register-port fix) and the flow
+of commit 1aa054c (scan chains in clock-tree order, tree buffers ahead of gates sized up). ``make signoff
+SIGNOFF_FLAGS=--release JOBS=4`` was run in a fresh clone of that commit, with ``build/`` a link to an empty
+folder, from 11:51:10 UTC on 26 December. It was stopped at 19:25 before it ended, so the release is not
+declared; the base passed and the drop's sign-off was in its constraint audit.
+The target
+built both revisions from RTL to GDS side by side (8 min), then ran for each revision in turn ``signoff run
+--release``, the project's own checks with their bad cases, the hand-off views with their read-back and bad
+cases, and the power breakdown of the sign-off power run. A CI replica (``.ci/run`` of commit 7c68c4f) shared
+the machine from 13:25 to 13:55, during the base's constraint audit.
+
+The base
+--------
+
+``signoff run signoff/rau.toml -j 4 --release``: SIGNOFF PASS, 29 checks passed, record 25 of 25. Excerpt of
+the log:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1050 s
+           note: not a full proof: 2 of 67683 compare points rest on 20000 random cycles (u_completion.cmpl_free_count[1], u_completion.cmpl_free_count[2])
+   PASS  power        4 of 4 items passed, 1716 s
+   PASS  slack        42 of 42 items passed, 1719 s
+   PASS  ir           2 of 2 items passed, 2442 s
+   PASS  routing      6 of 6 items passed, 3107 s
+   PASS  gatesim      20 of 20 items passed, 3639 s
+   PASS  drc          3 of 3 items passed, 4353 s
+   PASS  mutants      2 of 2 items passed, 4890 s
+           note: survivor 11 (all): rtl/rau_batch_table.sv:245: '!reserved[id]' inverted in '!reserved[id] && inflight[id] == 2'b00', in the logic of u_batch_table.candidate
+           note: survivor 20 (all): rtl/rau_rf64x64.sv:13: u_executor.g_lane[0].u_lane.u_gate_issue.clk inverted at pin wclk of u_queues.u_queue_10.u_macro
+           note: survivor 105 (control): rtl/rau_batch_table.sv:209: 'bt_clear_en && bt_clear_id == 8'(16 * group + k)' stuck at 0 as the condition of 'group_inflight[k][bt_clear_flit] <= 1'b0;', in the logic of u_batch_table
+   PASS  exceptions   3 of 3 items passed, 11805 s
+   PASS  clocks       16 of 16 items passed, 11805 s
+   PASS  constrained  19 of 19 items passed, 11805 s
+   PASS  sdc          23 of 23 items passed, 11807 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rau-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures from its report: setup +8.0 ps (func, SS), hold +0.3 ps (FF), 299.2 mW of which 257.3 mW in the
+register files (an estimate), so 41.88 mW outside them against the goal of 45.0 mW, static drop VDD 1.77% and
+VSS 1.89%, 100,938 synthesized and 120,239 placed cells, 17,869 um2 of cells, clock skew 47.3 ps and port skew
+24.3 ps in sign-off's clocks check (28.7 and 12.8 ps at release 1.0), clock-pin slew 33.6 ps (TT), mutants
+93.3% (control 95.0%), lines 100% and branches 99.1%.
+
+The base's own checks in the same make run all passed: floorplan (52.2% of the rows, target 54% +-3), cell mix
+(SLVT 0.8% of 111,884 cells), constraints, bumps, clock tree (core_clk skew 44.8 ps, insertion 333.4 to 378.2
+ps, 50.1 ps slew at clock pins at SS; 208 gated branches, worst skew within one 19.1 ps), scan shift (24 chains,
+20,714 flops), four-state reset (200 cycles, 15 control bits), the register port's directed test (66 transfers),
+and equivalence of the ECO netlist to the RTL (exit 0). Each bad case failed as it should. ``make views`` built
+all eleven views and read them back (``check_views: PASS``), and ``make views-bad`` failed on both of its cases.
+
+The drop
+--------
+
+``signoff run signoff/rau_drop.toml -j 4 --release`` started at 15:28. Every check that ended passed;
+the constraint audit (exceptions, clocks, constrained, sdc), whose sessions started at 15:57, had not ended
+after 3 h 25 min, and the base's took about 2 h 50 min. The drop's own checks, views and power breakdown
+had not started. Excerpt of the log:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 459 s
+   PASS  bench        16 of 16 items passed, 1587 s
+   PASS  slack        42 of 42 items passed, 1665 s
+   PASS  rtl          7 of 7 items passed, 1825 s
+           note: not a full proof: 2 of 70554 compare points rest on 20000 random cycles (u_completion.cmpl_free_count[1], u_completion.cmpl_free_count[2])
+   PASS  power        4 of 4 items passed, 1842 s
+   PASS  routing      6 of 6 items passed, 2748 s
+   PASS  ir           2 of 2 items passed, 2935 s
+   PASS  gatesim      24 of 24 items passed, 4099 s
+   PASS  drc          3 of 3 items passed, 4876 s
+   PASS  mutants      2 of 2 items passed, 5538 s
+           note: survivor 12 (all): ../build/drop/src/rtl/rau_batch_table.sv:245: '!reserved[id]' inverted in '!reserved[id] && inflight[id] == 2'b00', in the logic of u_batch_table.candidate
+           note: survivor 21 (all): ../build/drop/src/rtl/rau_rf64x64.sv:13: u_executor.g_lane[0].u_lane.u_gate_float.clk inverted at pin wclk of u_queues.u_queue_10.u_macro
+           note: survivor 104 (control): ../build/drop/src/rtl/rau_batch_table.sv:209: 'bt_clear_en && bt_clear_id == 8'(16 * group + k)' stuck at 0 as the condition of 'group_inflight[k][bt_clear_flit] <= 1'b0;', in the logic of u_batch_table.g_id_group[10]
+           note: survivor 112 (control): ../build/drop/src/rtl/rau_batcher.sv:299: 'read_dest[1:0] == 2'(m / 4)' stuck at 1, in the logic of u_batcher.q_rd_en
+
+The whole run needs more than seven and a half hours on this machine (8 min of layouts, 3 h 29 min for the
+base with its own checks, and the drop's sign-off past 3 h 55 min with its audit unfinished), so the next
+release run must be given at least eight hours.
+
+The rtl check
+-------------
+
+In both revisions sign-off's rtl check passed and rests the same two bits on random cycles, as at release
+1.0: ``not a full proof: 2 of 67683 compare points rest on 20000 random cycles
+(u_completion.cmpl_free_count[1], u_completion.cmpl_free_count[2])`` in the base (2 of 67,680 at release 1.0)
+and 2 of 70,554 in the drop (2 of 70,551). The project's equivalence of the final netlist to the RTL
+(``make equivalence EQUIV_STAGE=7_eco``, exit 0 in the base of this run; the drop's had not run) covers these
+registers from reset.
+
+Hold paths
+----------
+
+The five worst hold paths of each revision, from the hold reports of the release run's slack check (which
+passed in both), listed by ``python3 scripts/hold_paths.py build/signoff/rau-base`` (and ``rau-drop``). The skew is the capture clock's
+arrival at the end less the launch clock's arrival at the start, at the fast corner. "Repair" names the cells
+that the flow's repair steps added on the data path (hold, setup, slew and port buffers), by their instance
+names.
+
+Base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - slack (ps)
+     - clock skew (ps)
+     - repair on the path
+     - items
+   * - ``u_window.rec_wr_data[10]$_SDFF_PP0_``
+     - ``u_records.u_record_0.u_macro/wdata_in[10]``
+     - +0.3
+     - +16.0
+     - none (1 logic cell)
+     - func FF, shift FF
+   * - ``u_window.rec_wr_data[9]$_SDFF_PP0_``
+     - ``u_records.u_record_0.u_macro/wdata_in[9]``
+     - +3.5
+     - +15.9
+     - none (1 logic cell)
+     - func FF, shift FF
+   * - ``u_completion.result_data[71]$_DFF_P_``
+     - ``u_completion.g_memory[2].u_cmpl.u_macro/wdata_in[7]``
+     - +4.1
+     - -0.6
+     - none (1 logic cell)
+     - func FF, shift FF
+   * - ``u_completion.result_data[67]$_DFF_P_``
+     - ``u_completion.g_memory[2].u_cmpl.u_macro/wdata_in[3]``
+     - +4.3
+     - -0.5
+     - none (1 logic cell)
+     - func FF, shift FF
+   * - ``u_completion.result_data[71]$_DFF_P_``
+     - ``u_completion.g_memory[2].u_cmpl.u_macro/wdata_in[39]``
+     - +4.7
+     - -0.6
+     - none (1 logic cell)
+     - func FF, shift FF
+
+Drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - slack (ps)
+     - clock skew (ps)
+     - repair on the path
+     - items
+   * - ``u_window.rec_wr_data[13]$_SDFF_PP0_``
+     - ``u_records.u_record_0.u_macro/wdata_in[13]``
+     - +4.8
+     - +11.7
+     - none (1 logic cell)
+     - func FF, shift FF
+   * - ``u_batcher.read_row[3]$_SDFF_PP0_``
+     - ``u_queues.u_queue_15.u_macro/raddr_in[3]``
+     - +4.9
+     - +9.7
+     - none (1 logic cell)
+     - func FF, shift FF
+   * - ``u_completion.result_slot[11]$_DFF_P_``
+     - ``u_completion.g_memory[2].u_cmpl.u_macro/waddr_in[5]``
+     - +4.9
+     - +0.7
+     - none (1 logic cell)
+     - func FF, shift FF
+   * - ``u_window.rec_wr_data[72]$_SDFF_PP0_``
+     - ``u_records.u_record_1.u_macro/wdata_in[8]``
+     - +5.0
+     - +7.0
+     - none (1 logic cell)
+     - func FF, shift FF
+   * - ``u_window.rec_wr_data[10]$_SDFF_PP0_``
+     - ``u_records.u_record_0.u_macro/wdata_in[10]``
+     - +5.6
+     - +11.9
+     - none (1 logic cell)
+     - func FF, shift FF
+
+All ten paths end at an input pin of a register file (write data, write address or read address) and start at
+a flop one cell away, with no buffer on the path. The base's ECO stage repairs hold only where it is missed (``-hold_margin
+-0.01``, since a zero margin added 356 buffers at endpoints that met narrowly), so a path at +0.3 ps keeps no buffer. The
+drop's ECO settings ask for 3 ps in hand at the ends that miss it alone. The capture clock of the worst base
+paths reaches the record macro 16 ps after the launch flop, through the delay chain that the flow puts on the
+macro clocks. Either a margin of a few picoseconds in the base's ECO stage or a shorter delay chain on the
+record column would act on them; no flow change was made for this release.
+
+Cells by unit
+-------------
+
+The layout picture of the README (``runs/units_1.1.png``) and this table come from the base of this run,
+written by ``scripts/unit_cells.py`` and ``flow/units_picture.py`` as ``make units`` runs them, on the run's
+``synth.v``, ``4_place.def`` and ``final.def``.
+
+.. include:: unit_cells_1.1.inc
+
+What the run leaves open
+------------------------
+
+* The register files' timing and power rest on their typical-only views and are estimates (sign-off's notes on
+  slack, power and ir say so).
+* The rtl check's two bits of ``u_completion.cmpl_free_count`` above.
+* Surviving mutants, with the bars met: the queue-macro write-clock pin (as at release 1.0), the batch table's
+  free-ID pick and the clear of ID group 10's in-flight bit in both revisions, and a queue read enable of the
+  batcher in the drop (``runs/mutants.rst``). The testbench is locked.
+* The drop's sign-off did not end (above), so release 1.1 is not declared.
+* The base's hold slack at the fast corner is +0.3 ps (above).
+* The drop's placement utilisation is 55.1%, 1.3 points below release 1.0's.
+* Sign-off's drc ran its deck on 98 of the die's 486 windows, as it does for a die of this size.

@@ -15,9 +15,18 @@ ended with exit status 0 after 5 h 51 min (`runs/release.rst`).
 register groups that load in few cycles, scan chains stitched in clock-tree order, and a register-port
 fix. They take the power outside the register files from 52.95 to 41.88 mW in the base and from
 57.48 to 45.85 mW in the drop, by sign-off's power check, below each revision's goal (45.0 and
-48.9 mW). These figures come from `signoff run --only power,slack,electrical` on layouts of the RTL
-of commit c303e2f and the flow of commit 1aa054c (`runs/power.rst`). The whole release run of both
-revisions has not been made on these commits, so release 1.0 stays the signed-off state.
+48.9 mW). The release run of commit 531321c (`make signoff SIGNOFF_FLAGS=--release JOBS=4` from a clean
+checkout, started 11:51 UTC on 26 December) passed the base: SIGNOFF PASS with `--release`, 29 checks,
+record 25 of 25, with every own check, bad case and view, and the same figures as the `--only` runs
+(`runs/release.rst`). The drop's sign-off passed every check up to and including mutants, but its constraint
+audit had not ended after 3 h 25 min when the run was stopped, so the drop is not signed off and
+release 1.0 stays the signed-off state. The next release run starts from a clean checkout of main.
+
+Release 1.0's register port stops answering when `csr_req` rises again before the core's acknowledge
+has fallen. That needs a `core_clk` below about 800 MHz (or stopped) with a one-cycle gap; at release
+1.0 `csr_req` must stay low for 1 + floor(4 x T(core_clk) / T(reg_clk)) `reg_clk` cycles, which is one
+cycle at the specification's clocks. Commit c303e2f removes it (`doc/integration.rst`, section Register
+port gap on release 1.0).
 
 The base revision's RTL was frozen at commit 56415f7 (RTL freeze). Three changes followed, each with
 its reason in the specification: `lsu_req_ready` falls with the core reset pin (commit 9bbfb43,
@@ -79,29 +88,45 @@ runs and the own checks; `runs/power.rst`):
 
 ## Open
 
-- Release 1.1 is not declared: the whole `make signoff SIGNOFF_FLAGS=--release` of both revisions has not
-  been run on the commits above, so neither revision is signed off with these changes.
+- Release 1.1 is not declared: the drop's part of the release run of commit 531321c did not end (above).
 - The drop's placement utilisation fell by 1.3 points (56.4% to 55.1%), more than the one point that the
   power work was to hold, because the clock gates replace the load-enable multiplexers of the gated registers.
   The base fell by 0.9 points. The own floorplan check (58% +-3 for the drop) passes.
-- The base's hold slack at the fast corner is +0.3 ps (drop +4.8 ps). `doc/integration.rst` asks the top
-  to time hold flat with the block's netlist and SPEF.
+- The base's hold slack at the fast corner is +0.3 ps (release 1.0: +3.4 ps). Its five worst hold paths
+  end at register-file input pins, with the capture clock up to 16 ps after the launch and no buffer on the
+  path, since the base's ECO stage repairs hold only where it is missed (`runs/release.rst`, section Hold
+  paths). `doc/integration.rst` asks the top to time hold flat with the block's netlist and SPEF.
 - The register files' timing and power rest on typical-only views and are estimates; sign-off's slack,
   power and ir checks say so in their notes.
-- At release 1.0, sign-off's rtl check rested 2 compare points (`u_completion.cmpl_free_count[1:2]`) on
-  20,000 random cycles in both revisions (of 67,680 points in the base and 70,551 in the drop). It is
-  sign-off's note, and the check passed; it has not been run on the RTL of c303e2f. The project's equivalence check (`make equivalence EQUIV_STAGE=7_eco`, in the own checks of
-  both revisions) proves the final netlist equal to the RTL from reset, these registers included.
+- Sign-off's rtl check rests 2 compare points (`u_completion.cmpl_free_count[1:2]`) on 20,000 random
+  cycles: 2 of 67,683 in the base and 2 of 70,554 in the drop in the release run of 531321c (2 of 67,680
+  and 2 of 70,551 at release 1.0). It is sign-off's note, and the check passed. The project's equivalence
+  check (`make equivalence EQUIV_STAGE=7_eco`) proves the final netlist equal to the RTL from reset, these
+  registers included.
 - Surviving mutants, with the bars met: in both revisions the queue-macro write-clock pin (as at release
   1.0), the batch table's free-ID pick with `!reserved[id]` inverted, and the clear of ID group 10's
-  in-flight bit stuck at 0; in the drop also a queue read enable that reads every column of a destination
-  group (`runs/mutants.rst`). The testbench is locked, so no test was added.
-- The whole-block equivalence of the old netlist to the new RTL gave no answer (exit 2), because the tool
-  pairs no new gate with an old load enable. The return and completion modules were proved equal to their
-  old versions module by module, outside the flow.
+  in-flight bit stuck at 0; in the drop also the batcher's queue read enable with its destination compare
+  stuck at 1 (`runs/mutants.rst`). The testbench is locked, so no test was added.
+- The register-port gap sweep and the module equivalence with release 1.0 are not yet in `make signoff`.
 
-Closed: CI (`.ci/run`, `make ci`) passed on a clean clone of commit 02fabea with an empty HOME, alone on the
-machine, in 1,999 s (33 min 19 s).
+## Closed
+
+- The register port's hang after a short gap (commit c303e2f). On release 1.0 it is reached only when the
+  core's acknowledge falls after the first `reg_clk` edge that follows the transfer. The locked testbench
+  runs `core_clk` at 1.05 GHz and cannot show it. The directed port testbench in the own checks
+  (`make check-csr-port`) acknowledges two `reg_clk` cycles late and drives one-cycle gaps, and its bad case
+  puts back release 1.0's exit rule. `make check-csr-port-gap` runs the port against a core side on
+  `core_clk` at four clocks and gaps of 1 to 4 cycles: no hang on the current port, and on release 1.0's
+  port (`make check-csr-port-gap-release-1.0`) a hang exactly where the rule predicts.
+- The equivalence of the clock gates: `make gate-equivalence` proves each of the eight gated modules equal
+  to its release-1.0 source with the gates read as load enables (all equal, 114 s), and `make
+  gate-equivalence-bad` finds a gate enable without one of its load conditions unequal (`runs/power.rst`).
+- CI (`.ci/run`, `make ci`) passed on a clean clone of commit 7c68c4f with an empty HOME in 1,786 s
+  (29 min 46 s), beside the base's constraint audit of the release run. It ran 33 min 19 s at commit
+  02fabea, where the two revisions' mutant runs (530 and 589 s) ran one after the other; they now run side
+  by side (544 and 642 s). The base's layout checks now end last: after the layouts (about 7 min) an early
+  run of 377 s and a layout run of 983 s go one after the other. Running those two side by side would take
+  about 6 more minutes off, with no check dropped.
 
 ## Use
 
@@ -112,7 +137,9 @@ project's own checks with their bad cases. Open items stand in `signoff/pending`
 and the hand-off views (`make signoff-base`, `make signoff-drop` for one); by default it records
 the figures (`--record`), and `make signoff SIGNOFF_FLAGS=--release` makes the release run instead.
 `make power-run power-breakdown` runs sign-off's power check on the final layout and splits its figure
-(`runs/power.rst`), and `make check-csr-port` runs the register port's directed testbench.
+(`runs/power.rst`). `make check-csr-port` and `make check-csr-port-gap` run the register port's
+directed testbenches, and `make gate-equivalence` compares the gated modules with release 1.0.
+`scripts/hold_paths.py RUN` lists the worst hold paths of a sign-off run folder.
 `make views` builds the hand-off views of a
 revision (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) under
 `BUILD/views` and reads each back; `doc/integration.rst` describes them. `make model` runs the
