@@ -51,7 +51,7 @@ module rau_window_entry
 );
 
   logic       is_open;
-  logic [7:0] remaining;                    // cycles left before closing on age
+  logic [7:0] remaining;                    // open cycles left after this one
   logic [3:0] addr_match;
   logic [3:0] opcode_match;
   logic       close_now;
@@ -81,8 +81,10 @@ module rau_window_entry
     end else begin
       valid   <= alloc || (valid && !pop);
       if (alloc) begin
+        // Open for HOLD_TIME cycles from the allocation, the last one included. At HOLD_TIME 0 the entry is
+        // never open, and remaining is not read.
         is_open   <= alloc_open;
-        remaining <= hold_time;
+        remaining <= hold_time - 8'd1;
       end else if (is_open) begin
         if (close_now) begin
           is_open <= 1'b0;

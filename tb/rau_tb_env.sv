@@ -1848,6 +1848,34 @@ package rau_tb_env_pkg;
         end
       end
 
+      // An entry stays open HOLD_TIME cycles from its allocation. A lane-op taken HOLD_TIME cycles after the one that
+      // allocated it merges, and one taken a cycle later allocates an entry of its own.
+      for (int hold = 1; hold <= 9; hold += 4) begin
+        csr_write_reg(CSR_HOLD_TIME, hold);
+        repeat (8) @(posedge vif.core_clk);
+        for (int late = 0; late < 2; late++) begin
+          logic [31:0] merges_before;
+          logic [31:0] merges_after;
+          int          dest;
+          int          addr;
+          dest = remote_dest();
+          addr = lsu_addr();
+          read_counter(CNT_MERGES, merges_before);
+          clear_build();
+          set_lane(0, OP_ADD, dest, addr, rand32(), 0);
+          push_instruction(1, 1'b0, 0, -1, 0, 0, 1'b0);
+          clear_build();
+          set_lane(1, OP_ADD, dest, addr, rand32(), 0);
+          push_instruction(2, 1'b0, 0, -1, hold - 1 + late, 0, 1'b0);
+          drain(1000, "hold time");
+          read_counter(CNT_MERGES, merges_after);
+          if (merges_after - merges_before != (late == 0 ? 1 : 0)) begin
+            fail($sformatf("HOLD_TIME %0d: a lane-op taken %0d cycles after the allocating one made %0d merges", hold,
+                           hold + late, merges_after - merges_before));
+          end
+        end
+      end
+
       // Words that trickle into each destination, 28 cycles apart, still leave BATCH_WAIT after the oldest
       // unsent one, although each new word comes before the wait ends.
       csr_write_reg(CSR_HOLD_TIME, 4);
