@@ -16,7 +16,7 @@ SETTINGS := flow/settings.tcl
 
 .PHONY: bench mutants layout-checks own-checks layouts ci-base-layout ci-function-drop ci signoff signoff-base signoff-drop all synth floorplan pdn scan place cts route eco final views views-bad report picture units macro-columns early check-floorplan check-floorplan-bad check-cells \
         check-cells-bad check-constraints check-constraints-bad check-clocks check-clocks-bad bumps check-bumps equivalence equivalence-bad \
-        check-scan check-scan-bad check-xstate check-xstate-bad check-csr-port check-csr-port-bad power-run power-breakdown \
+        check-scan check-scan-bad check-xstate check-xstate-bad check-csr-port check-csr-port-bad check-csr-port-reset-bad power-run power-breakdown \
         gate-equivalence gate-equivalence-bad clean FORCE
 all: place
 
@@ -297,9 +297,11 @@ check-xstate-bad: $(SIM_MODELS) $(SIM)/final.v tb/rau_xcheck_tb.sv tests/cases/n
 	! $(call netlist_sim,$(BUILD)/xstate_bad/sim.log,$(SIM_MODELS) $(BUILD)/xstate_bad/netlist.v tb/rau_xcheck_tb.sv,rau_xcheck_tb)
 	grep -m 1 'control output unknown after reset' $(BUILD)/xstate_bad/sim.log
 
-# Register port alone, with back-to-back transfers and a one-cycle gap in csr_req while the acknowledge is still high.
-# The bad case forgets that gap in a copy of the RTL, and the port must then hang.
-CSR_PORT_TB := rtl/rau_sync.sv tests/csr_port/rau_csr_port_tb.sv
+# Register port with its core reset synchroniser: back-to-back transfers and a one-cycle gap in csr_req while the
+# acknowledge is still high, then core resets inside an acknowledge and all over a write. The first bad case forgets
+# that gap in a copy of the RTL, and the port must then hang. The second takes csr_ack from the unregistered core
+# reset, and csr_ack must then change between two reg_clk edges.
+CSR_PORT_TB := rtl/rau_sync.sv rtl/rau_reset_sync.sv tests/csr_port/rau_csr_port_tb.sv
 check-csr-port: $(CSR_PORT_TB) rtl/rau_csr_port.sv
 	rm -rf $(BUILD)/csr_port && mkdir -p $(BUILD)/csr_port
 	$(call netlist_sim,$(BUILD)/csr_port/sim.log,$(CSR_PORT_TB) rtl/rau_csr_port.sv,rau_csr_port_tb) \
@@ -311,6 +313,13 @@ check-csr-port-bad: $(CSR_PORT_TB) rtl/rau_csr_port.sv tests/cases/csr_port_gap_
 	! cmp -s rtl/rau_csr_port.sv $(BUILD)/csr_port_bad/rau_csr_port.sv
 	! $(call netlist_sim,$(BUILD)/csr_port_bad/sim.log,$(CSR_PORT_TB) $(BUILD)/csr_port_bad/rau_csr_port.sv,rau_csr_port_tb)
 	grep -m 1 'has no csr_ack within 12 reg_clk cycles' $(BUILD)/csr_port_bad/sim.log
+check-csr-port-reset-bad: $(CSR_PORT_TB) rtl/rau_csr_port.sv tests/cases/csr_port_ack_unregistered.sed
+	rm -rf $(BUILD)/csr_port_reset_bad && mkdir -p $(BUILD)/csr_port_reset_bad
+	sed -f tests/cases/csr_port_ack_unregistered.sed rtl/rau_csr_port.sv > $(BUILD)/csr_port_reset_bad/rau_csr_port.sv
+	! cmp -s rtl/rau_csr_port.sv $(BUILD)/csr_port_reset_bad/rau_csr_port.sv
+	! $(call netlist_sim,$(BUILD)/csr_port_reset_bad/sim.log,$(CSR_PORT_TB) \
+	  $(BUILD)/csr_port_reset_bad/rau_csr_port.sv,rau_csr_port_tb)
+	grep -m 1 'csr_ack changes to 0 at .* after the reg_clk edge' $(BUILD)/csr_port_reset_bad/sim.log
 
 # Gap sweep: the port against a core side on core_clk, for four core clock periods and gaps of 1 to 4 reg_clk
 # cycles. The port must never hang. Release 1.0's port, read from its commit, must hang exactly where its exit
@@ -393,7 +402,7 @@ layout-checks: final
 	  --out $(SIGNOFF_OUT)/layout
 own-checks: final
 	$(MAKE) check-floorplan-bad check-cells-bad check-constraints-bad check-clocks-bad open-item-bad
-	$(MAKE) check-scan-bad check-xstate-bad check-csr-port check-csr-port-bad
+	$(MAKE) check-scan-bad check-xstate-bad check-csr-port check-csr-port-bad check-csr-port-reset-bad
 	$(MAKE) check-constraints check-bumps
 	$(PYTHON) scripts/open_item.py clocks $(MAKE) check-clocks
 	$(PYTHON) scripts/open_item.py scan $(MAKE) check-scan

@@ -87,8 +87,11 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # RESETS
-# Both resets are asserted asynchronously and only reach their own reset synchroniser, which releases them in step with
-# its clock, so the raw pins are only bounded in delay.
+# Both resets are asserted asynchronously. reg_rst_n reaches only its reset synchroniser. core_rst_n reaches one in each
+# clock domain and, through the core one, lsu_req_ready at once. Each synchroniser feeds one flop of its domain (the
+# core's reset register, the register port's view of the core reset), so the logic sees a reset only at an edge of
+# its clock; the register port's acknowledge flop alone also takes its synchroniser's output. The synchronisers
+# release in step with their clock, so the raw pins are only bounded in delay.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n reg_rst_n}]
 # The reset pins change at any time, so no hold time can be asked of them.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

@@ -89,7 +89,8 @@ module rau
     .reset (reg_reset_sync)
   );
 
-  // The register port sees a core reset at once, so it never acknowledges an access that the reset undoes.
+  // The register port's own synchroniser of the core reset. The port registers its output once more, so that it
+  // sees the reset only at an edge of reg_clk.
   rau_reset_sync u_core_reset_reg_sync (
     .clk   (reg_clk),
     .rst_n (core_rst_n),

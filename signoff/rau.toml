@@ -40,7 +40,7 @@ reason = "scan chains are stitched by location after the first global placement"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-reason = "asynchronous reset pins, each released through its own two-flop reset synchroniser"
+reason = "asynchronous reset pins: reg_rst_n into its two-flop reset synchroniser, core_rst_n into one in each clock domain; each synchroniser feeds one flop of its domain, which resets the logic at a clock edge; the core one also clears lsu_req_ready at once, and the register one also reaches the register port's acknowledge flop, whose next state the port follows"
 
 [[crossing]]
 scheme = "synchroniser"

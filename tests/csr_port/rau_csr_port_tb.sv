@@ -1,9 +1,11 @@
-// Directed test of the register port alone, with back-to-back transfers and the shortest gap in csr_req.
+// Directed test of the register port with its core reset synchroniser: back-to-back transfers with the shortest gap in
+// csr_req, then core resets that fall inside an acknowledge and at many points of a transfer.
 module rau_csr_port_tb;
 
   localparam int ACK_RISE  = 2;   // reg_clk cycles from req_level rising to ack_level rising
   localparam int ACK_FALL  = 2;   // reg_clk cycles from req_level falling to ack_level falling
   localparam int ACK_LIMIT = 12;  // reg_clk cycles from csr_req rising to csr_ack
+  localparam int RESET_LIMIT = 12; // reg_clk cycles from the core reset's rise to csr_ack
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -19,6 +21,16 @@ module rau_csr_port_tb;
   logic [31:0] hold_wdata;
   logic        ack_level = 1'b0;
   logic [31:0] core_rdata = '0;
+  logic        core_rst_n = 1'b1;
+  logic        core_reset;
+
+  realtime     last_edge = 0.0;
+  realtime     reset_fall = 0.0;
+  realtime     reset_rise = 0.0;
+  realtime     ack_rise = 0.0;
+  int          edges_since_fall = 0;
+  bit          counting = 1'b0;
+  int          performs = 0;
 
   logic [31:0] core_registers [256];
   logic [31:0] expected [256];
@@ -28,11 +40,13 @@ module rau_csr_port_tb;
   int          acks = 0;
   int          longest = 0;
   int          errors = 0;
+  int          resets = 0;
+  int          edges_at_ack = 0;
 
   rau_csr_port dut (
     .clk        (clk),
     .rst        (rst),
-    .core_reset (1'b0),
+    .core_reset (core_reset),
     .csr_req    (csr_req),
     .csr_write  (csr_write),
     .csr_addr   (csr_addr),
@@ -47,17 +61,70 @@ module rau_csr_port_tb;
     .core_rdata (core_rdata)
   );
 
+  rau_reset_sync u_core_reset_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .reset (core_reset)
+  );
+
   always #2.5 clk = !clk;
+
+  // OUTPUT TIMING
+  // csr_ack and csr_rdata are flops: they change only at a rising edge of reg_clk, whatever core_rst_n does.
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(csr_ack) begin
+    if (!rst && $realtime != last_edge) begin
+      errors++;
+      $error("csr_port: csr_ack changes to %b at %0.3f ns, %0.3f ns after the reg_clk edge", csr_ack, $realtime,
+             $realtime - last_edge);
+    end
+  end
+
+  always @(csr_rdata) begin
+    if (!rst && $realtime != last_edge) begin
+      errors++;
+      $error("csr_port: csr_rdata changes at %0.3f ns, %0.3f ns after the reg_clk edge", $realtime,
+             $realtime - last_edge);
+    end
+  end
+
+  always @(posedge csr_ack) begin
+    ack_rise     = $realtime;
+    edges_at_ack = edges_since_fall;
+  end
+
+  always @(negedge core_rst_n) begin
+    reset_fall       = $realtime;
+    edges_since_fall = 0;
+  end
+
+  always @(posedge clk) begin
+    edges_since_fall++;
+  end
 
   // CORE SIDE
   // The core makes the access and raises its acknowledge ACK_RISE cycles after the request level rises, and drops it
-  // ACK_FALL cycles after the request level falls, so the synchronised acknowledge is still high in the gap.
+  // ACK_FALL cycles after the request level falls, so the synchronised acknowledge is still high in the gap. A core
+  // reset, seen through the synchroniser, returns its registers to their reset values.
   always @(posedge clk) begin
-    if (req_level && !ack_level) begin
+    if (core_reset) begin
+      rise_count <= 0;
+      fall_count <= 0;
+      ack_level  <= 1'b0;
+      for (int address = 0; address < 256; address++) begin
+        core_registers[address] <= 32'h5a00_0000 | address;
+      end
+    end else if (req_level && !ack_level) begin
       fall_count <= 0;
       if (rise_count == ACK_RISE - 1) begin
         rise_count <= 0;
         ack_level  <= 1'b1;
+        if (counting) begin
+          performs <= performs + 1;
+        end
         if (hold_write) begin
           core_registers[hold_addr] <= hold_wdata;
         end else begin
@@ -128,6 +195,105 @@ module rau_csr_port_tb;
     repeat (gap) @(posedge clk);
   endtask
 
+  // CORE RESETS
+  // The SoC's view after a core reset: every register holds its reset value.
+  task automatic expect_reset_values();
+    for (int address = 0; address < 256; address++) begin
+      expected[address] = 32'h5a00_0000 | address;
+    end
+  endtask
+
+  // A write whose acknowledge rises at a rising edge; core_rst_n falls after_ns later, inside that cycle, and stays
+  // low for low_ns. The acknowledge must stay high up to the next edge (see OUTPUT TIMING).
+  task automatic reset_in_ack(input logic [7:0] addr, input logic [31:0] data, input realtime after_ns,
+                              input realtime low_ns);
+    fork
+      transfer(1'b1, addr, data, 1);
+      begin
+        @(posedge csr_ack);
+        #(after_ns) core_rst_n = 1'b0;
+        #(low_ns) core_rst_n = 1'b1;
+      end
+    join
+    repeat (8) @(posedge clk);
+    expect_reset_values();
+  endtask
+
+  // A write during which core_rst_n falls at_ns after csr_req rises, and stays low for low_ns. The write must be
+  // acknowledged once, within RESET_LIMIT cycles of the reset's rise. An acknowledge before the rise may come before
+  // the fall or at the first two edges after it, and the write has then been undone by the reset. An acknowledge after
+  // the rise follows exactly one performance of the write after the reset.
+  task automatic reset_in_transfer(input logic [7:0] addr, input logic [31:0] data, input realtime at_ns,
+                                   input realtime low_ns);
+    int cycles;
+    int acks_before;
+    @(negedge clk);
+    acks_before = acks;
+    csr_req   = 1'b1;
+    csr_write = 1'b1;
+    csr_addr  = addr;
+    csr_wdata = data;
+    fork
+      begin
+        #(at_ns) core_rst_n = 1'b0;
+        #(low_ns) core_rst_n = 1'b1;
+        reset_rise = $realtime;
+      end
+      begin
+        @(posedge core_rst_n);
+        counting = 1'b1;
+        performs = 0;
+      end
+    join_none
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!csr_ack && cycles < ACK_LIMIT + RESET_LIMIT + int'(low_ns / 5.0) + 4);
+    if (!csr_ack) begin
+      $error("csr_port: write of 0x%02h with a core reset %0.2f ns into it has no csr_ack", addr, at_ns);
+      $finish;
+    end
+    csr_req   = 1'b0;
+    csr_write = 1'b0;
+    csr_addr  = '0;
+    csr_wdata = '0;
+    wait fork;
+    repeat (8) @(posedge clk);
+    counting = 1'b0;
+    transfers++;
+    expect_reset_values();
+    if (acks != acks_before + 1) begin
+      errors++;
+      $error("csr_port: write of 0x%02h with a core reset %0.2f ns into it has %0d acknowledges", addr, at_ns,
+             acks - acks_before);
+    end
+    if (ack_rise < reset_rise) begin
+      if (ack_rise > reset_fall && edges_at_ack > 2) begin
+        errors++;
+        $error("csr_port: write of 0x%02h acknowledged at edge %0d after the core reset's fall", addr, edges_at_ack);
+      end
+      if (performs != 0) begin
+        errors++;
+        $error("csr_port: write of 0x%02h acknowledged before the reset's rise, performed %0d times after it", addr,
+               performs);
+      end
+    end else begin
+      if (ack_rise - reset_rise > RESET_LIMIT * 5.0) begin
+        errors++;
+        $error("csr_port: write of 0x%02h acknowledged %0.2f ns after the core reset's rise", addr,
+               ack_rise - reset_rise);
+      end
+      if (performs != 1) begin
+        errors++;
+        $error("csr_port: write of 0x%02h performed %0d times after the core reset", addr, performs);
+      end
+      expected[addr] = data;
+    end
+    resets++;
+    transfer(1'b0, addr, '0, 1);
+  endtask
+
   // STIMULUS
   initial begin
     for (int address = 0; address < 256; address++) begin
@@ -155,6 +321,19 @@ module rau_csr_port_tb;
     // Addresses never written
     transfer(1'b0, 8'hf0, '0, 1);
     transfer(1'b0, 8'hff, '0, 3);
+
+    // A core reset that falls inside the cycle in which csr_ack is 1, at the shortest length of 8 core_clk cycles
+    // of 1.05 GHz and at three reg_clk cycles
+    reset_in_ack(8'h40, 32'hdead_0040, 0.8, 7.62);
+    transfer(1'b0, 8'h40, '0, 1);
+    reset_in_ack(8'h41, 32'hdead_0041, 4.9, 15.0);
+    transfer(1'b0, 8'h41, '0, 1);
+
+    // A core reset that falls at points all over a write, from its request to past its acknowledge
+    for (int point = 0; point < 48; point++) begin
+      reset_in_transfer(8'(8'h80 + point), 32'hbeef_0000 + point, 0.1 + point * 0.83, (point % 2) ? 15.0 : 7.62);
+    end
+    $display("csr_port: %0d core resets inside writes", resets);
 
     repeat (20) @(posedge clk);
     if (acks != transfers) begin
