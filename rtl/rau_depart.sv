@@ -329,4 +329,30 @@ module rau_depart
 
   assign ev_entries = 3'(leave[0]) + 3'(leave[1]) + 3'(leave[2]) + 3'(leave[3]);
 
+  // CHECKS
+  // At most one departing lane writes a queue macro's word in a cycle. The checks start once the first core reset
+  // has acted, since the state before it is random.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end else if (checks_on) begin
+      for (int m = 0; m < 16; m++) begin
+        logic [2:0] writers;
+        writers = '0;
+        for (int i = 0; i < 4; i++) begin
+          logic [1:0] word;
+          word    = 2'(m % 4) - leave_index[i][1:0];
+          writers = writers + 3'(leave[i] && leave_dest[i][1:0] == 2'(m / 4)
+                                 && word <= {1'b0, leave_cas[i]} + {1'b0, leave_pad[i]});
+        end
+        assert (writers <= 3'd1)
+          else $error("depart: %0d lanes write queue macro %0d in one cycle", writers, m);
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -586,4 +586,27 @@ module rau_window
 
   assign win_free_count = free_count;
 
+  // CHECKS
+  // The checks start once the first core reset has acted, since the state before it is random.
+`ifndef SYNTHESIS
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end else if (checks_on) begin
+      assert (WINDOW_ENTRIES % 4 == 0 && WINDOW_ENTRIES >= 8)
+        else $error("window: WINDOW_ENTRIES %0d is not a multiple of 4 of at least 8", WINDOW_ENTRIES);
+      assert (7'(alloc_count) <= free_count)
+        else $error("window: %0d allocations with %0d entries free", alloc_count, free_count);
+      assert ((rec_take & ~rec_free_valid) == 4'd0)
+        else $error("window: records taken 0x%h without a free one 0x%h", rec_take, rec_free_valid);
+      assert (pop_count <= 3'(head_valid[0]) + 3'(head_valid[1]) + 3'(head_valid[2]) + 3'(head_valid[3]))
+        else $error("window: %0d entries leave with head_valid 0x%h", pop_count, head_valid);
+      assert ((entry_alloc & entry_valid) == '0)
+        else $error("window: allocation of a valid entry");
+    end
+  end
+`endif
+
 endmodule
