@@ -9,8 +9,7 @@ import sys
 
 BUMP_PITCH = 50.0
 BUMP_LAYER = 'M9'
-# A checkerboard, with VSS rows halfway between VDD rows, left VSS three rows to VDD's four, none within 37 um of
-# the south edge, where the queue register files sit.
+# Both rails use the same rows, the first 12.5 um above the core's bottom edge, and so have as many bumps a column.
 FIRST_ROW = {'VDD': 12.5, 'VSS': 12.5}
 FIRST_COLUMN = {'VSS': 8.5, 'VDD': 33.5}  # from the core's left edge
 
