@@ -74,7 +74,8 @@ Clocks and resets
 * ``core_clk`` runs at 1.05 GHz and ``reg_clk`` at 200 MHz, with no phase relation between them. In
   scan shift both run at 100 MHz.
 * ``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. They must stay low for at least 8
-  cycles of their own clock, and both clocks must run while either is low.
+  cycles of their own clock, and both clocks must run while either is low. Either clock may stop while
+  no reset is asserted. A register transfer then waits until both run.
 * The block leaves reset within 4 cycles of its clock after the pin rises. Other devices must offer it
   no flit and no credit before that (see *Interface*, section Resets at the ports).
 * ``reg_rst_n`` alone affects only the register port. Registers and traffic are kept.

@@ -358,7 +358,7 @@ LSU return protocol
   the request, ``lsu_rsp_data`` lane ``k`` holds that lane's old value (0 for an invalid lane),
   ``lsu_rsp_warp`` is the instruction's warp, and ``lsu_rsp_last`` marks the final beat.
 * The beats of one instruction are consecutive transfers, with no beat of another instruction between
-  them.
+  them. The next beat of an instruction is valid in the cycle after a beat is taken.
 * An instruction with no valid lane returns a single beat with ``lsu_rsp_beat`` 0,
   ``lsu_rsp_lane_valid`` 0 and ``lsu_rsp_last`` 1.
 * The instructions of one warp return in the order in which they were taken. Instructions of different
@@ -443,7 +443,7 @@ Response flit (192 bits)
    * - [3:0]
      - destination SM (the request's source)
    * - [7:4]
-     - source SM (``SM_ID`` of the executing block)
+     - source SM (``SM_ID`` when the response is sent)
    * - [15:8]
      - batch ID, copied from the request
    * - [16]
@@ -496,13 +496,16 @@ The register port is synchronous to the rising edge of ``reg_clk``.
    ``reg_clk`` cycle between requests.
 
 When both resets have ended and both clocks run, ``csr_ack`` follows ``csr_req`` within 12
-``reg_clk`` cycles. The block never pulses ``csr_ack`` while the register reset is in effect.
+``reg_clk`` cycles, counted from the rise of ``csr_req``, or from the rise of the reset pin for a request
+raised before it. The block never pulses ``csr_ack`` while the register reset is in effect.
+``csr_ack`` and ``csr_rdata`` are flop outputs and change only at a rising edge of ``reg_clk``.
 
-The register-clock side sees ``core_rst_n`` through a reset synchroniser of its own, which asserts at
-once. ``csr_ack`` is 0 while ``core_rst_n`` is low. A transfer that is still waiting for its
-acknowledge when the core reset is asserted is withdrawn, and it is made again after the core reset
-ends. A write is therefore never acknowledged with its effect undone by the reset. A write that was
-acknowledged before ``core_rst_n`` fell is cleared by the reset like every other register.
+The register-clock side sees ``core_rst_n`` through a reset synchroniser of its own, at the first or
+second rising edge of ``reg_clk`` after the fall of the pin. ``csr_ack`` is 0 while ``core_rst_n`` is low,
+except at the first two ``reg_clk`` edges after its fall, where a transfer that the core performed before
+the reset may be acknowledged. A transfer that is not acknowledged by then is withdrawn, and it is made
+again after the core reset ends. A write acknowledged before the reset or at those edges is cleared by
+the reset like every other register.
 
 Registers
 ---------
@@ -535,7 +538,7 @@ core reset only.
      - RW
      - 8
      - [7:0] cycles an entry stays open, counted from its allocation. 0 makes entries due at
-       once
+       once; lane-ops of the allocating beat still join them
    * - 0x03
      - ``BATCH_WAIT``
      - RW
@@ -623,10 +626,11 @@ core reset only.
 
 Counters are 32 bits and wrap. An event reaches its counter one core cycle after it happens. A read
 returns the counter's value at some cycle between the request and the acknowledge. When the block is idle, ``CNT_LANE_OPS`` equals ``CNT_MERGES + CNT_ENTRIES`` and
-``CNT_RET_LANES`` equals ``CNT_LANE_OPS``. A cycle may count in more than one stall counter. The stall
-counters do not count while ``ENABLE`` is 0.
+``CNT_RET_LANES`` equals ``CNT_LANE_OPS``. A cycle may count in more than one stall counter.
+``CNT_STALL_WINDOW``, ``CNT_STALL_RECORD`` and ``CNT_STALL_SLOT`` do not count while ``ENABLE`` is 0.
 
-``SM_ID`` may be changed only while ``ENABLE`` is 0 and ``STATUS`` shows idle. ``REQ_CREDITS`` and
+``SM_ID`` may be changed only while ``ENABLE`` is 0 and ``STATUS`` shows idle, or before the first rise of
+``ENABLE`` after a core reset. ``REQ_CREDITS`` and
 ``RSP_CREDITS`` are used only when the counters load at the first rise of ``ENABLE`` after a core
 reset. A write before that rise takes effect. A later write changes the register but not the
 counters, and the next core reset returns both registers to 8, so the counts must be written again
@@ -787,8 +791,7 @@ while their valid is 0.
      - 0
      - unaffected
    * - ``csr_ack``
-     - 0, except for a transfer performed before the reset, which may be acknowledged in the first
-       ``reg_clk`` cycles
+     - 0, except at the first two ``reg_clk`` edges after the fall (see `Register port protocol`_)
      - 0, a pending request is performed and acknowledged a few cycles later
      - 0 while in effect. A request in the first ``reg_clk`` cycle after is taken and acknowledged
        normally

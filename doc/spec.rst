@@ -119,8 +119,8 @@ be a multiple of 4.
 
 An entry closes when its age reaches ``HOLD_TIME`` (default 8, so that all 8 beats of a warp can
 merge), when a newer entry of the same address is allocated, or early when the window is nearly full.
-The window is nearly full while fewer than ``WINDOW_ENTRIES/2`` entries are free. The three oldest
-rows of the ring (up to 12 entries) are then closed regardless of age. Entries of XCHG, CAS and the
+The window is nearly full while fewer than ``WINDOW_ENTRIES/2`` entries are free. In every cycle in
+which the window is nearly full, its three oldest rows (up to 12 entries) are closed regardless of age. Entries of XCHG, CAS and the
 reserved opcodes are never open and count as closed from their allocation. An entry that closes at
 the end of cycle ``x`` may be chosen to leave in cycle ``x+2`` at the earliest, so no lane-op that hit
 it in W1 is still in W2 or W3.
@@ -305,10 +305,19 @@ data are held stable in ``reg_clk`` flops and are qualified by the synchronised 
 performs the access, holds the read data and answers with an acknowledge level, which is synchronised
 back. The registers themselves and the counters are in the core domain.
 
-The port side also takes ``core_rst_n`` through a reset synchroniser of its own. While the core
-reset is in effect it withholds ``csr_ack`` and withdraws a request that is waiting for its
-acknowledge, and it makes the request again once the core reset is over. An access is therefore
-never acknowledged with its effect lost to the core reset.
+The port side also takes ``core_rst_n`` through a reset synchroniser of its own and one more
+``reg_clk`` flop, so its state sees the core reset only at a rising edge of ``reg_clk``, the first or
+second after the fall of the pin. ``csr_ack`` and ``csr_rdata`` are flops. The acknowledge flop also
+takes the synchroniser's output, so an acknowledge starts at an edge after the fall only where the fall
+lies within that flop's setup time, and at the next edge the state follows what the flop took. From the
+edge at which the port sees the reset until the reset is over, the port acknowledges nothing, withdraws
+a request that is waiting for its acknowledge, and makes the request again once the core reset is over.
+An access that the core performed but that was not acknowledged is so performed again after the reset,
+and one that was acknowledged is undone by the reset. A request taken at the last edge before the port
+sees the reset is withdrawn at the next, at most 10 ns after the fall. The core side first samples the
+request at the fourth ``core_clk`` edge after the pin rises, at least 11 ``core_clk`` cycles (10.48 ns)
+after the fall at the minimum reset length, so it never performs the withdrawn request. The remaining
+0.48 ns covers the request level's path and the difference of the two clock trees' insertion delays.
 
 Opcodes
 -------
@@ -856,8 +865,9 @@ Throughput and capacity
 
 The unit sustains 4 lane-ops in and 4 executed per cycle for every opcode but CAS, to one destination or to
 several whose queue macros and anchor pools do not collide at departure (see `Departure limit`_),
-when the network round trip (request flit out to response flit in) is at most 48 cycles. The
-workload run states its traffic and latency and prints ``FIGURE lane_ops_in_per_cycle`` and
+when the network round trip (request flit out to response flit in) is at most 48 cycles. With 8
+request credits the request link keeps one flit a cycle only if the crossbar returns each credit at most
+3 cycles after its flit. The workload run states its traffic and latency and prints ``FIGURE lane_ops_in_per_cycle`` and
 ``FIGURE lanes_executed_per_cycle``. Both are measured in runs/.
 
 Completion slots
