@@ -12,13 +12,14 @@ and the network change when lane-ops execute, but the results always equal such 
 
 The base revision's RTL is frozen at commit 56415f7, which fixes the outline. From then on a change
 to the base RTL needs a reason from a report, a review or a failing test, and the reason is recorded
-in the run records or in these documents. Three changes followed: ``lsu_req_ready`` falls with the core reset
+in the run records or in these documents. These changes followed: ``lsu_req_ready`` falls with the core reset
 pin (commit 9bbfb43, design review row D4), the clock gates of the power recovery (commit ed16cbf, for
-the power breakdown in the run records), and the register port's exit from a transfer after a short gap
-in ``csr_req`` (commit c303e2f). The old port hung when ``csr_req`` rose again before the core's
-acknowledge had fallen, which a side-by-side simulation of the old and new RTL showed with a slow core
-side (*Integration notes*, section Register port gap on release 1.0).
-The base RTL is now that of commit c303e2f.
+the power breakdown in the run records), the register port's exit from a transfer after a short gap
+in ``csr_req`` (commit c303e2f; *Integration notes*, section Register port gap on release 1.0), an
+entry that closes at ``HOLD_TIME`` (commit 78034da, a failing case of the testbench), the register
+port's view of the core reset (commit 86d53bc, a failing case of its directed testbench), and the
+invariant checks of the window and departure, which exist in simulation only (commit a75aa84).
+The base RTL is now that of commit a75aa84.
 
 The ports and registers are specified in *Interface*, and the chip-level requirements in
 *Integration notes*. The protocol models and what they found are described in *Protocol models*.
