@@ -126,11 +126,11 @@ names = [
 reason = "a received response flit is matched by its batch ID, flit index and the low source bits; its destination, slot valid and CAS flags repeat what the batch table holds, and the rest of its header is 0"
 
 # OWN TARGETS
-# The drop adds about 8% of logic in the executor lanes. Its growth is recorded over the base's 100,938 synthesized
-# cells, the base's own synthesis of the RTL of commit c303e2f, with no bound of its own beside the locked cell limit.
+# The drop adds about 8% of logic in the executor lanes. Its growth is recorded over the base's 101,319 synthesized
+# cells, the base's own synthesis of the RTL of commit a75aa84, with no bound of its own beside the locked cell limit.
 [[goal]]
 figure = "drop_logic_growth_pct"
-value = "(synth_cells / 100938 - 1) * 100"
+value = "(synth_cells / 101319 - 1) * 100"
 
 # Power outside the register files, on the workload: 15% below release 1.0 (57.5 mW).
 [[goal]]
