@@ -318,7 +318,8 @@ and one that was acknowledged is undone by the reset. A request taken at the las
 sees the reset is withdrawn at the next, at most 10 ns after the fall. The core side first samples the
 request at the fourth ``core_clk`` edge after the pin rises, at least 11 ``core_clk`` cycles (10.48 ns)
 after the fall at the minimum reset length, so it never performs the withdrawn request. The remaining
-0.48 ns covers the request level's path and the difference of the two clock trees' insertion delays.
+0.48 ns must cover the request level's path into the core's synchroniser and the reset pin's later
+arrival at the core's reset synchroniser than at the port's; the run records give both for the layout.
 
 Opcodes
 -------
