@@ -16,7 +16,7 @@ SETTINGS := flow/settings.tcl
 
 .PHONY: bench mutants layout-checks own-checks layouts ci-base-layout ci-function-drop ci signoff signoff-base signoff-drop all synth floorplan pdn scan place cts route eco final views views-bad report picture units macro-columns early check-floorplan check-floorplan-bad check-cells \
         check-cells-bad check-constraints check-constraints-bad check-clocks check-clocks-bad bumps check-bumps equivalence equivalence-bad \
-        check-scan check-scan-bad check-xstate check-xstate-bad check-csr-port check-csr-port-bad check-csr-port-reset-bad power-run power-breakdown \
+        check-scan check-scan-bad check-xstate check-xstate-bad check-csr-port check-csr-port-bad check-csr-port-reset-bad check-csr-port-blind-bad power-run power-breakdown \
         gate-equivalence gate-equivalence-bad clean FORCE
 all: place
 
@@ -300,7 +300,9 @@ check-xstate-bad: $(SIM_MODELS) $(SIM)/final.v tb/rau_xcheck_tb.sv tests/cases/n
 # Register port with its core reset synchroniser: back-to-back transfers and a one-cycle gap in csr_req while the
 # acknowledge is still high, then core resets inside an acknowledge and all over a write. The first bad case forgets
 # that gap in a copy of the RTL, and the port must then hang. The second takes csr_ack from the unregistered core
-# reset, and csr_ack must then change between two reg_clk edges.
+# reset, and csr_ack must then change between two reg_clk edges. The third never lets the port see the core reset
+# (sign-off's mutant of that synchroniser output survives the locked testbench), and a write must then be
+# acknowledged late in the reset or not performed again after it.
 CSR_PORT_TB := rtl/rau_sync.sv rtl/rau_reset_sync.sv tests/csr_port/rau_csr_port_tb.sv
 check-csr-port: $(CSR_PORT_TB) rtl/rau_csr_port.sv
 	rm -rf $(BUILD)/csr_port && mkdir -p $(BUILD)/csr_port
@@ -320,6 +322,14 @@ check-csr-port-reset-bad: $(CSR_PORT_TB) rtl/rau_csr_port.sv tests/cases/csr_por
 	! $(call netlist_sim,$(BUILD)/csr_port_reset_bad/sim.log,$(CSR_PORT_TB) \
 	  $(BUILD)/csr_port_reset_bad/rau_csr_port.sv,rau_csr_port_tb)
 	grep -m 1 'csr_ack changes to 0 at .* after the reg_clk edge' $(BUILD)/csr_port_reset_bad/sim.log
+check-csr-port-blind-bad: $(CSR_PORT_TB) rtl/rau_csr_port.sv tests/cases/csr_port_reset_blind.sed
+	rm -rf $(BUILD)/csr_port_blind_bad && mkdir -p $(BUILD)/csr_port_blind_bad
+	sed -f tests/cases/csr_port_reset_blind.sed rtl/rau_csr_port.sv > $(BUILD)/csr_port_blind_bad/rau_csr_port.sv
+	test $$(diff rtl/rau_csr_port.sv $(BUILD)/csr_port_blind_bad/rau_csr_port.sv | grep -c '^>') -eq 2
+	! $(call netlist_sim,$(BUILD)/csr_port_blind_bad/sim.log,$(CSR_PORT_TB) \
+	  $(BUILD)/csr_port_blind_bad/rau_csr_port.sv,rau_csr_port_tb)
+	grep -m 1 'acknowledged at edge [3-9] after the core reset.s fall\|performed 0 times after the core reset' \
+	  $(BUILD)/csr_port_blind_bad/sim.log
 
 # Gap sweep: the port against a core side on core_clk, for four core clock periods and gaps of 1 to 4 reg_clk
 # cycles. The port must never hang. Release 1.0's port, read from its commit, must hang exactly where its exit
@@ -402,7 +412,8 @@ layout-checks: final
 	  --out $(SIGNOFF_OUT)/layout
 own-checks: final
 	$(MAKE) check-floorplan-bad check-cells-bad check-constraints-bad check-clocks-bad open-item-bad
-	$(MAKE) check-scan-bad check-xstate-bad check-csr-port check-csr-port-bad check-csr-port-reset-bad
+	$(MAKE) check-scan-bad check-xstate-bad check-csr-port check-csr-port-bad check-csr-port-reset-bad \
+	  check-csr-port-blind-bad
 	$(MAKE) check-constraints check-bumps
 	$(PYTHON) scripts/open_item.py clocks $(MAKE) check-clocks
 	$(PYTHON) scripts/open_item.py scan $(MAKE) check-scan

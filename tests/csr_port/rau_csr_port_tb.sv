@@ -23,6 +23,7 @@ module rau_csr_port_tb;
   logic [31:0] core_rdata = '0;
   logic        core_rst_n = 1'b1;
   logic        core_reset;
+  logic        core_side_reset;
 
   realtime     last_edge = 0.0;
   realtime     reset_fall = 0.0;
@@ -67,6 +68,13 @@ module rau_csr_port_tb;
     .reset (core_reset)
   );
 
+  // The core side's own view of the core reset, as in the block, where each domain has its synchroniser
+  rau_reset_sync u_core_side_reset_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .reset (core_side_reset)
+  );
+
   always #2.5 clk = !clk;
 
   // OUTPUT TIMING
@@ -108,9 +116,9 @@ module rau_csr_port_tb;
   // CORE SIDE
   // The core makes the access and raises its acknowledge ACK_RISE cycles after the request level rises, and drops it
   // ACK_FALL cycles after the request level falls, so the synchronised acknowledge is still high in the gap. A core
-  // reset, seen through the synchroniser, returns its registers to their reset values.
+  // reset, seen through its own synchroniser, returns its registers to their reset values.
   always @(posedge clk) begin
-    if (core_reset) begin
+    if (core_side_reset) begin
       rise_count <= 0;
       fall_count <= 0;
       ack_level  <= 1'b0;
