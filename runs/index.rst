@@ -202,6 +202,25 @@ hold the worst of both corners, unless a cell says otherwise.
      - 0
      - not recorded
      - 109,025 synthesized, 128,761 final
+   * - base, hold time, register port reset view, invariant checks (RTL of commit a75aa84, flow unchanged),
+       whole sign-off with ``--record`` at commit 1e27204, SIGNOFF PASS
+     - GDS, whole sign-off, own checks, views
+     - flow +6.1 after ECO; sign-off +13.7
+     - 0
+     - flow +6.7; sign-off +5.7
+     - none
+     - 0
+     - 17,949 cells in sign-off
+     - 101,319 synthesized, 121,242 placed
+   * - drop, same commit, SIGNOFF PASS
+     - GDS, whole sign-off, own checks, views
+     - flow -16.0 after ECO; sign-off +6.6
+     - flow -0.03
+     - flow +5.3; sign-off +3.1 ps
+     - none
+     - 0
+     - 19,033 cells in sign-off
+     - 108,864 synthesized, 128,570 placed
 
 Run on the final grid (RTL of d100a64, flow of commit fc5569c): placed -6.1 ps (TNS -0.01 ns) with
 timing repair at placement, sign-off setup +23.1 ps and hold +8.1 ps on the routed layout, router DRC
@@ -233,3 +252,4 @@ Records
    power_grid
    release
    power
+   mends

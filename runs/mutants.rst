@@ -65,3 +65,25 @@ only what each mutant changes was read from the RTL; why the bench misses it was
 * Survivor 112 enables the read of every queue macro of a destination group in place of one column.
 
 The testbench is locked, so no test was added for them; they are listed in the README.
+
+The RTL of commit a75aa84
+-------------------------
+
+The mends of the hold time, the register port's core reset view and the invariant checks changed the RTL. In
+the whole ``--record`` runs of commit 1e27204 the base caught 90.0% of all mutants (27 of 30, 2 others proved
+equivalent) and 95.0% of the control mutants (19 of 20), and the drop 90.0% (27 of 30, 2 others proved equivalent) and 90.0% (18 of 20). Beside the survivors above (base 11, 20 and
+105; drop 12, 21, 104 and 112) one more survived in both revisions:
+
+.. code-block:: text
+
+   base survivor 19 (all): rtl/rau_reset_sync.sv:21: u_core_reset_reg_sync.reset stuck at 0
+   drop survivor 20 (all): rau_reset_sync.sv:21: u_core_reset_reg_sync.reset stuck at 0
+
+With the register port blind to the core reset, the core side still clears itself through its own synchroniser
+and then performs the held request, so the locked testbench's reset runs see every transfer done and
+acknowledged. A write that the core performed before the reset is then acknowledged late, or a request is not
+made again after the reset. The directed port testbench of the own checks finds it: its core side now has a
+synchroniser of its own, and ``make check-csr-port-blind-bad`` (both uses of the synchroniser's output in a copy
+of the port set to 0) fails with ``write of 0xa2 performed 0 times after the core reset`` and ``write of 0xa3
+acknowledged at edge 3 after the core reset's fall``. Sign-off's mutants are drawn against the locked
+testbench, so the survivor stays in its report.

@@ -141,10 +141,16 @@ both revisions, in the order in which it landed. Power is outside the register f
      - +8.0 / +0.3
      - +12.0 / +4.8
    * - release run of commit 531321c (the base's whole sign-off with ``--release``)
-     - **41.88**
+     - 41.88
      - not read
      - +8.0 / +0.3
      - passed, not read
+   * - hold time, register port reset view, invariant checks (RTL of commit a75aa84; whole ``--record``
+       sign-off runs of commit 1e27204)
+     - **42.14**
+     - **46.48**
+     - +13.7 / +5.7
+     - +6.6 / +3.1
 
 The register-port fix adds one flop, yet the base rose by 0.67 mW and the drop by 1.16 mW: synthesis of the
 changed RTL moved the whole netlist (the base went from 103,383 to 101,316 cells), and the layout with it.
@@ -156,8 +162,12 @@ The hold slack of the base at the fast corner is +0.3 ps, the smallest of all ru
 behind gates whose branches are clocked later, and the functional hold buffers rose from 1.30 to 1.92 mW
 (base), mostly at the port registers of the LSU, network and scratchpad inputs.
 
-Breakdown after the changes (the base's table from the power run of the release run, last row; the drop's
-from its ``--only`` run, row above):
+The mends of commit a75aa84 add two flops and a decrement of ``HOLD_TIME`` to the RTL; synthesis moved by 381
+cells in the base (100,938 to 101,319), and power outside the register files by +0.26 mW (base) and
++0.63 mW (drop), within the milliwatt that such rebuilds move.
+
+Breakdown of the last row (``make power-breakdown`` on the power runs of the whole sign-off runs of commit
+1e27204):
 
 .. include:: power_base.inc
 

@@ -13,14 +13,28 @@ ended with exit status 0 after 5 h 51 min (`runs/release.rst`).
 
 **Release 1.1 (power recovery) is not declared yet.** Its changes have landed: clock gates on the
 register groups that load in few cycles, scan chains stitched in clock-tree order, and a register-port
-fix. They take the power outside the register files from 52.95 to 41.88 mW in the base and from
-57.48 to 45.85 mW in the drop, by sign-off's power check, below each revision's goal (45.0 and
-48.9 mW). The release run of commit 531321c (`make signoff SIGNOFF_FLAGS=--release JOBS=4` from a clean
-checkout, started 11:51 UTC on 26 December) passed the base: SIGNOFF PASS with `--release`, 29 checks,
-record 25 of 25, with every own check, bad case and view, and the same figures as the `--only` runs
-(`runs/release.rst`). The drop's sign-off passed every check up to and including mutants, but its constraint
-audit had not ended after 3 h 25 min when the run was stopped, so the drop is not signed off and
-release 1.0 stays the signed-off state. The next release run starts from a clean checkout of main.
+fix. The release run of commit 531321c passed the base with `--release`, but the drop's constraint audit had
+not ended when that run was stopped (`runs/release.rst`). Three faults of the RTL have been mended since
+(below), so release 1.1 will be a later commit, and release 1.0 stays the released state. The next release
+run starts from a clean checkout of main and needs a machine to itself for about six hours.
+
+**State of commit 1e27204 (RTL of commit a75aa84).** Both revisions were laid out again from RTL to GDS and
+signed off by whole `--record` runs (`make signoff-base`, `make signoff-drop`): the base gave SIGNOFF PASS
+with 28 checks, and the drop SIGNOFF PASS with 29 checks; the own checks, hand-off views and power
+breakdowns of both passed in the same runs. The figures in the second table below and in `runs/mends.rst`
+come from these runs. The three mends, each with a test that failed before it and passes after it:
+
+- An entry now stays open `HOLD_TIME` cycles from its allocation, not one more (commit 78034da). The
+  locked testbench's hold-time case of its review run failed before and passes in both revisions.
+- The register port's state sees the core reset through one more `reg_clk` flop after its synchroniser,
+  and `csr_ack` is a flop (commit 86d53bc). The directed port testbench (`make check-csr-port`) drops
+  `core_rst_n` inside the cycle in which `csr_ack` is 1 and checks that `csr_ack` holds to the next edge;
+  it failed on the old port and passes. The request that the port may still take at the last edge before it
+  sees the reset is withdrawn at least 0.36 ns (drop, slow corner) before the core could sample it after a
+  reset of the minimum length (`runs/mends.rst`, section Withdrawal margin of the register port).
+- The invariant checks of the window and departure are back in simulation, behind a flag that the first
+  core reset sets (commit a75aa84). They stay quiet in every bench run of both revisions, and fired on
+  deliberately broken copies.
 
 Release 1.0's register port stops answering when `csr_req` rises again before the core's acknowledge
 has fallen. That needs a `core_clk` below about 800 MHz (or stopped) with a one-cycle gap; at release
@@ -28,19 +42,23 @@ has fallen. That needs a `core_clk` below about 800 MHz (or stopped) with a one-
 cycle at the specification's clocks. Commit c303e2f removes it (`doc/integration.rst`, section Register
 port gap on release 1.0).
 
-The base revision's RTL was frozen at commit 56415f7 (RTL freeze). Three changes followed, each with
+The base revision's RTL was frozen at commit 56415f7 (RTL freeze). Six changes followed, each with
 its reason in the specification: `lsu_req_ready` falls with the core reset pin (commit 9bbfb43,
 design review row D4), the clock gates (commit ed16cbf, the power breakdown in `runs/power.rst`),
-and the register port's exit after a one-cycle gap in `csr_req` (commit c303e2f). The base RTL is
-that of commit c303e2f, and the drop's RTL patch in `eco/` applies to it unchanged, since it touches
-only the executor.
+the register port's exit after a one-cycle gap in `csr_req` (commit c303e2f), and the three mends above
+(commits 78034da, 86d53bc, a75aa84). The base RTL is that of commit a75aa84, and the drop's RTL patch in
+`eco/` applies to it unchanged, since it touches only the executor. No ECO script or patch of an earlier
+layout is left over: the flow's ECO stage runs in every build.
 
-![cells by unit](runs/units.png)
+![cells by unit](runs/units_1.1.png)
+
+The base's final layout of commit 1e27204, cells coloured by unit (`make units`; table in
+`runs/unit_cells_1.1.inc`).
 
 The table gives release 1.0's figures, from that release run of commit 080ea45 (base RTL of commit
 9bbfb43, the drop as that RTL with the patches of `eco/`). `runs/` holds the records.
-`runs/signoff.csv` holds the figures of the latest `--record` runs, on the layouts of RTL c303e2f and flow
-1aa054c, which the next release run compares against.
+`runs/signoff.csv` holds the figures of the latest `--record` runs, those of commit 1e27204, which the next
+release run compares against.
 
 | target | specification | base | drop | run |
 |---|---|---|---|---|
@@ -69,48 +87,60 @@ The table gives release 1.0's figures, from that release run of commit 080ea45 (
 The clock-tree row of the own check reads the tree with extracted wires at the slow corner, from
 late arrivals; sign-off's clocks row gives its own skew figure.
 
-Release 1.1's changes, measured on the layouts of RTL c303e2f and flow 1aa054c (sign-off's `--only`
-runs and the own checks; `runs/power.rst`):
+The changes since release 1.0, measured by the whole `--record` sign-off runs of commit 1e27204 and their own
+checks and power breakdowns (`runs/mends.rst`, `runs/power.rst`):
 
-| figure | base, 1.0 | base, now | drop, 1.0 | drop, now | run |
+| figure | base, 1.0 | base, 1e27204 | drop, 1.0 | drop, 1e27204 | run |
 |---|---|---|---|---|---|
-| power outside the register files (goal) | 52.95 mW | 41.88 mW (at most 45.0) | 57.48 mW | 45.85 mW (at most 48.9) | sign-off power |
-| power, total | 310.29 mW | 299.17 mW | 314.87 mW | 303.15 mW | sign-off power |
-| clock network (tree, gates, register clock pins) | 25.54 mW | 16.57 mW | 26.92 mW | 17.72 mW | `make power-breakdown` |
-| registers behind a clock gate | 9,331 of 20,721 | 16,829 of 20,722 | 10,283 of 21,678 | 17,781 of 21,679 | `make power-breakdown` |
-| setup, hold (all 42 mode and corner items) | +31.7, +3.4 ps | +8.0, +0.3 ps | +7.1, +2.3 ps | +12.0, +4.8 ps | sign-off slack |
-| slew, capacitance, fanout | pass | pass | pass | pass | sign-off electrical |
-| scan-only cells (links and scan enable tree) | 9,596 | 1,918 | 10,390 | 2,377 | `make power-breakdown` |
-| cells | 106,049 synthesized, 132,496 final | 100,938, 120,239 | 113,969, 142,400 | 109,025, 128,761 | synthesis, `make units` |
-| placement utilisation | 53.1% | 52.2% | 56.4% | 55.1% | `make check-floorplan` |
-| clock-pin slew at most 60 ps, scan shift, four-state reset, identity | pass | pass | pass | pass | own checks |
-| mutants (all, control) | 96.7%, 100% | 93.3%, 95.0% | 96.7%, 100% | 93.3%, 90.0% | sign-off mutants |
+| verdict | PASS with `--release` | PASS, 28 checks | PASS with `--release` | PASS, 29 checks | whole sign-off |
+| power outside the register files (goal) | 52.95 mW | 42.14 mW (at most 45.0) | 57.48 mW | 46.48 mW (at most 48.9) | sign-off power |
+| power, total | 310.29 mW | 299.38 mW | 314.87 mW | 303.75 mW | sign-off power |
+| clock network (tree, gates, register clock pins) | 25.54 mW | 16.72 mW | 26.92 mW | 18.51 mW | `make power-breakdown` |
+| registers behind a clock gate | 9,331 of 20,721 | 16,829 of 20,724 | 10,283 of 21,678 | 17,781 of 21,681 | `make power-breakdown` |
+| setup, hold (all 42 mode and corner items) | +31.7, +3.4 ps | +13.7, +5.7 ps | +7.1, +2.3 ps | +6.6, +3.1 ps | sign-off slack |
+| static drop | VDD 1.77%, VSS 1.89% | VDD 1.77%, VSS 1.89% | VDD 1.77%, VSS 1.89% | VDD 1.77%, VSS 1.89% | sign-off ir |
+| slew, capacitance, fanout; DRC, LVS, routing | pass | pass | pass | pass | sign-off electrical, drc, lvs, routing |
+| clock skew, port skew | 28.7, 12.8 ps | 37.8, 16.3 ps | 41.7, 9.9 ps | 29.2, 17.8 ps | sign-off clocks |
+| scan-only cells (links and scan enable tree) | 9,596 | 1,892 | 10,390 | 1,846 | `make power-breakdown` |
+| cells | 106,049 synthesized, 132,496 final | 101,319, 121,242 | 113,969, 142,400 | 108,864, 128,570 | synthesis, sign-off size and placement |
+| placement utilisation | 53.1% | 51.9% | 56.4% | 55.2% | `make check-floorplan` |
+| clock tree (own check, SS) | skew 33.2 ps, slew 50.0 ps at pins | skew 38.6 ps, slew 51.7 ps | skew 42.7 ps, slew 57.2 ps | skew 30.9 ps, slew 50.1 ps | `make check-clocks` |
+| scan shift, four-state reset, identity, equivalence, views | pass | pass (24 chains, 20,716 flops) | pass | pass (24 chains, 21,673 flops) | own checks |
+| mutants (all, control) | 96.7%, 100% | 90.0%, 95.0% | 96.7%, 100% | 90.0%, 90.0% | sign-off mutants |
 
 ## Open
 
-- Release 1.1 is not declared: the drop's part of the release run of commit 531321c did not end (above).
-- The drop's placement utilisation fell by 1.3 points (56.4% to 55.1%), more than the one point that the
-  power work was to hold, because the clock gates replace the load-enable multiplexers of the gated registers.
-  The base fell by 0.9 points. The own floorplan check (58% +-3 for the drop) passes.
-- The base's hold slack at the fast corner is +0.3 ps (release 1.0: +3.4 ps). Its five worst hold paths
-  end at register-file input pins, with the capture clock up to 16 ps after the launch and no buffer on the
-  path, since the base's ECO stage repairs hold only where it is missed (`runs/release.rst`, section Hold
-  paths). `doc/integration.rst` asks the top to time hold flat with the block's netlist and SPEF.
+- Release 1.1 is not declared: no release run has ended on the current RTL (above).
+- The drop's placement utilisation is 55.2% against 56.4% at release 1.0, more than the one point that
+  the power work was to hold, because the clock gates replace the load-enable multiplexers of the gated
+  registers. The own floorplan check (58% +-3 for the drop) passes.
+- Hold slack at the fast corner is small: +5.7 ps in the base and +3.1 ps in the drop in the runs of commit
+  1e27204 (+0.3 ps in the base at commit 531321c). The worst hold paths end at register-file input pins with
+  no buffer on the path, since the ECO stage repairs hold only where it is missed (`runs/release.rst`,
+  section Hold paths). `doc/integration.rst` asks the top to time hold flat with the block's netlist and SPEF.
 - The register files' timing and power rest on typical-only views and are estimates; sign-off's slack,
   power and ir checks say so in their notes.
 - Sign-off's rtl check rests 2 compare points (`u_completion.cmpl_free_count[1:2]`) on 20,000 random
-  cycles: 2 of 67,683 in the base and 2 of 70,554 in the drop in the release run of 531321c (2 of 67,680
+  cycles: 2 of 67,689 in the base and 2 of 70,560 in the drop in the runs of commit 1e27204 (2 of 67,680
   and 2 of 70,551 at release 1.0). It is sign-off's note, and the check passed. The project's equivalence
   check (`make equivalence EQUIV_STAGE=7_eco`) proves the final netlist equal to the RTL from reset, these
   registers included.
 - Surviving mutants, with the bars met: in both revisions the queue-macro write-clock pin (as at release
-  1.0), the batch table's free-ID pick with `!reserved[id]` inverted, and the clear of ID group 10's
-  in-flight bit stuck at 0; in the drop also the batcher's queue read enable with its destination compare
-  stuck at 1 (`runs/mutants.rst`). The testbench is locked, so no test was added.
+  1.0), the batch table's free-ID pick with `!reserved[id]` inverted, the clear of ID group 10's
+  in-flight bit stuck at 0, and the port's core reset synchroniser output stuck at 0; in the drop also the
+  batcher's queue read enable with its destination compare stuck at 1 (`runs/mutants.rst`). The testbench
+  is locked, so no test was added there; the directed port testbench finds the reset mutant
+  (`make check-csr-port-blind-bad`, `runs/mends.rst`).
 - The register-port gap sweep and the module equivalence with release 1.0 are not yet in `make signoff`.
 
 ## Closed
 
+- An entry open one cycle longer than `HOLD_TIME`, the register port's asynchronous view of the core reset
+  and the removed invariant checks (above; `runs/mends.rst`). The documents now also settle: which stall
+  counters stop while `ENABLE` is 0, the nearly-full rule in every cycle, the request credit return time for
+  a flit a cycle, the response's `SM_ID` and when `SM_ID` may change, `csr_ack` at a core reset, `HOLD_TIME` 0
+  with lane-ops of the same beat, clocks that stop outside reset, back-to-back return beats, and where the
+  register port's 12-cycle bound starts after a reset.
 - The register port's hang after a short gap (commit c303e2f). On release 1.0 it is reached only when the
   core's acknowledge falls after the first `reg_clk` edge that follows the transfer. The locked testbench
   runs `core_clk` at 1.05 GHz and cannot show it. The directed port testbench in the own checks
@@ -119,7 +149,8 @@ runs and the own checks; `runs/power.rst`):
   `core_clk` at four clocks and gaps of 1 to 4 cycles: no hang on the current port, and on release 1.0's
   port (`make check-csr-port-gap-release-1.0`) a hang exactly where the rule predicts.
 - The equivalence of the clock gates: `make gate-equivalence` proves each of the eight gated modules equal
-  to its release-1.0 source with the gates read as load enables (all equal, 114 s), and `make
+  to its release-1.0 source with the gates read as load enables (all equal, 114 s; all equal again on the RTL
+of commit a75aa84, 113 s), and `make
   gate-equivalence-bad` finds a gate enable without one of its load conditions unequal (`runs/power.rst`).
 - CI (`.ci/run`, `make ci`) passed on a clean clone of commit 7c68c4f with an empty HOME in 1,786 s
   (29 min 46 s), beside the base's constraint audit of the release run. It ran 33 min 19 s at commit
