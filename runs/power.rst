@@ -158,7 +158,7 @@ Figures of one revision move by about a milliwatt between such rebuilds, which i
 goals. Sign-off's total is 299.17 mW (base) and 303.15 mW (drop), against 310.29 and 314.87 mW at release
 1.0; the register files' share stayed at 257.3 mW.
 
-The hold slack of the base at the fast corner is +0.3 ps, the smallest of all runs. More registers now sit
+The hold slack of the base at the fast corner was +0.3 ps on the layout of flow 1aa054c, the smallest of all runs (+5.7 ps on the layout of commit 1e27204). More registers now sit
 behind gates whose branches are clocked later, and the functional hold buffers rose from 1.30 to 1.92 mW
 (base), mostly at the port registers of the LSU, network and scratchpad inputs.
 

@@ -96,7 +96,8 @@ What the release leaves open
 Release 1.1
 ===========
 
-Release 1.1 is to be commit 531321c: the RTL of commit c303e2f (clock gates and the register-port fix) and the flow
+The release run of commit 531321c did not end, and the RTL has changed since (``runs/mends.rst``), so release 1.1
+will be a later commit. Commit 531321c held the RTL of commit c303e2f (clock gates and the register-port fix) and the flow
 of commit 1aa054c (scan chains in clock-tree order, tree buffers ahead of gates sized up). ``make signoff
 SIGNOFF_FLAGS=--release JOBS=4`` was run in a fresh clone of that commit, with ``build/`` a link to an empty
 folder, from 11:51:10 UTC on 26 December. It was stopped at 19:25 before it ended, so the release is not
