@@ -152,8 +152,9 @@ checks and power breakdowns (`runs/mends.rst`, `runs/power.rst`):
   to its release-1.0 source with the gates read as load enables (all equal, 114 s; all equal again on the RTL
 of commit a75aa84, 113 s), and `make
   gate-equivalence-bad` finds a gate enable without one of its load conditions unequal (`runs/power.rst`).
-- CI (`.ci/run`, `make ci`) passed on a clean clone of commit 7c68c4f with an empty HOME in 1,786 s
-  (29 min 46 s), beside the base's constraint audit of the release run. It ran 33 min 19 s at commit
+- CI (`.ci/run`, `make ci`) passed on a clean clone of commit ad079d8 (the RTL, tests and flow of this state)
+  with an empty HOME in 1,824 s (30 min 24 s), beside the drop's constraint audit of its sign-off run, and
+  on commit 7c68c4f in 1,786 s (29 min 46 s), beside the base's constraint audit of the release run. It ran 33 min 19 s at commit
   02fabea, where the two revisions' mutant runs (530 and 589 s) ran one after the other; they now run side
   by side (544 and 642 s). The base's layout checks now end last: after the layouts (about 7 min) an early
   run of 377 s and a layout run of 983 s go one after the other. Running those two side by side would take
