@@ -318,8 +318,10 @@ and one that was acknowledged is undone by the reset. A request taken at the las
 sees the reset is withdrawn at the next, at most 10 ns after the fall. The core side first samples the
 request at the fourth ``core_clk`` edge after the pin rises, at least 11 ``core_clk`` cycles (10.48 ns)
 after the fall at the minimum reset length, so it never performs the withdrawn request. The remaining
-0.48 ns must cover the request level's path into the core's synchroniser and the reset pin's later
-arrival at the core's reset synchroniser than at the port's; the run records give both for the layout.
+0.48 ns must cover the request level's path into the core's synchroniser and the reset pin's path to the
+port's reset view flop (through the port's synchroniser), each with its flop's setup time, less the pin's
+path to the core's reset synchroniser and that flop's recovery time, and each clock's skew between the
+flops whose edges are counted; the run records give these for each layout.
 
 Opcodes
 -------

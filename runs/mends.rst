@@ -130,49 +130,55 @@ without an error.
 Withdrawal margin of the register port
 --------------------------------------
 
-*Specification*, section Register block, leaves 0.48 ns between the withdrawal of a request taken at the last
-edge before the port sees a core reset and the core's first sample after a reset of the minimum length. The
-layout takes the request level's path (clock to output and wire, from the port's flop clock pin to the core's
-synchroniser, with its setup time) and the reset pin's later arrival at the core's synchroniser than at the
-port's. ``scripts/req_withdraw_path.tcl`` read them from the sign-off runs' layouts and parasitics:
+*Specification*, section Register block, leaves 0.48 ns (11 cycles of ``core_clk`` less 10 ns: 476 ps) between
+the withdrawal of a request taken at the last edge before the port sees a core reset and the core's first sample
+after a reset of the minimum length. The layout takes, on the port side, the fall of ``core_rst_n`` through the
+port's reset synchroniser (its clear-to-output arc) to the port's reset view flop with that flop's setup time, and
+the request level's path (clock to output and wire, from its flop's clock pin to the core's request synchroniser)
+with that flop's setup time. On the core side the rise of ``core_rst_n`` at the first stage of the core's reset
+synchroniser gives margin back, less that flop's recovery time, which is negative in this library. The edges count at
+the flops, so each clock's skew between the two flops whose edges the derivation counts is a term too: ``reg_clk`` at
+the request level flop less at the reset view flop, and ``core_clk`` at the request synchroniser less at the reset
+synchroniser's first stage. ``scripts/req_withdraw_path.tcl`` read all of them from the layouts and parasitics of
+the sign-off runs of commit 1e27204:
 
 .. list-table::
    :header-rows: 1
 
    * - run, corner
-     - request level path
-     - setup
-     - core_rst_n to the core's synchroniser
-     - to the port's synchroniser
+     - core_rst_n fall to the reset view flop, setup
+     - request level path, setup
+     - core_rst_n rise to the core's synchroniser, recovery
+     - reg_clk skew, core_clk skew
      - margin left
    * - base, SS
-     - 110.6 ps
-     - 9.6 ps
-     - 55.0 ps
-     - 28.1 ps
-     - 383 ps
+     - 112.0 ps, 30.3 ps
+     - 110.6 ps, 9.6 ps
+     - 55.0 ps, -23.5 ps
+     - 0.1 ps, -0.4 ps
+     - 244 ps
    * - base, FF
-     - 58.5 ps
-     - 2.7 ps
-     - 29.6 ps
-     - 15.2 ps
-     - 429 ps
+     - 58.7 ps, 14.3 ps
+     - 58.5 ps, 2.7 ps
+     - 29.6 ps, -13.1 ps
+     - -0.1 ps, -0.4 ps
+     - 358 ps
    * - drop, SS
-     - 106.5 ps
-     - 11.7 ps
-     - 31.7 ps
-     - 29.2 ps
-     - 360 ps
+     - 117.5 ps, 32.2 ps
+     - 106.5 ps, 11.7 ps
+     - 31.7 ps, -21.8 ps
+     - 0.1 ps, -7.8 ps
+     - 210 ps
    * - drop, FF
-     - 56.6 ps
-     - 3.7 ps
-     - 18.0 ps
-     - 15.7 ps
-     - 418 ps
+     - 61.5 ps, 14.6 ps
+     - 56.6 ps, 3.7 ps
+     - 18.0 ps, -12.7 ps
+     - 0.2 ps, -4.8 ps
+     - 340 ps
 
-The margin left is 476 ps plus the core-side arrival, less the port-side arrival, the path and the setup. The
-reset synchroniser's clear-to-output time and the wire to the port's reset flop come off it too; they were not
-read, and are tens of picoseconds.
+The margin left is 476 ps, plus the rise's arrival and the recovery time, less the fall's path and its setup time,
+less the request level's path and its setup time, less the ``reg_clk`` skew, plus the ``core_clk`` skew. No on-chip
+variation is applied: every term is the script's figure at one corner.
 
 Surviving mutant of the port's reset view
 -----------------------------------------

@@ -30,8 +30,9 @@ come from these runs. The three mends, each with a test that failed before it an
   and `csr_ack` is a flop (commit 86d53bc). The directed port testbench (`make check-csr-port`) drops
   `core_rst_n` inside the cycle in which `csr_ack` is 1 and checks that `csr_ack` holds to the next edge;
   it failed on the old port and passes. The request that the port may still take at the last edge before it
-  sees the reset is withdrawn at least 0.36 ns (drop, slow corner) before the core could sample it after a
-  reset of the minimum length (`runs/mends.rst`, section Withdrawal margin of the register port).
+  sees the reset is withdrawn at least 0.21 ns (drop, slow corner) before the core could sample it after a
+  reset of the minimum length, with every term of the specification's margin read from the layouts of commit
+  1e27204 (`runs/mends.rst`, section Withdrawal margin of the register port).
 - The invariant checks of the window and departure are back in simulation, behind a flag that the first
   core reset sets (commit a75aa84). They stay quiet in every bench run of both revisions, and fired on
   deliberately broken copies.
