@@ -518,11 +518,13 @@ ci: layouts
 # Each revision's whole sign-off run, with --record by default, which writes its figures to runs/signoff.csv. A
 # release is the same target with SIGNOFF_FLAGS=--release, which compares the figures with that record instead and
 # lets nothing stay open. The project's own checks, the hand-off views and the power breakdown of its power run follow
-# whatever its verdict, and the target then fails if sign-off did not end in PASS or OPEN.
+# whatever its verdict, and the target then fails if sign-off did not end in PASS or OPEN. The base also runs the
+# register port's gap sweep and the gated modules' equivalence with release 1.0, which read only the RTL.
 SIGNOFF_FLAGS ?= --record
 signoff-base: final
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) own-checks views views-bad || status=1; \
+	  $(MAKE) check-csr-port-gap check-csr-port-gap-release-1.0 gate-equivalence gate-equivalence-bad || status=1; \
 	  $(MAKE) power-breakdown POWER_RUN=$(SIGNOFF_OUT)/rau-base || status=1; exit $$status
 signoff-drop: final drop-final
 	status=0; signoff run $(DROP_SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
