@@ -414,6 +414,8 @@ own-checks: final
 	$(MAKE) check-floorplan-bad check-cells-bad check-constraints-bad check-clocks-bad open-item-bad
 	$(MAKE) check-scan-bad check-xstate-bad check-csr-port check-csr-port-bad check-csr-port-reset-bad \
 	  check-csr-port-blind-bad
+	$(MAKE) check-batch-table check-batch-table-reserved-bad check-batch-table-group-clear-bad check-batcher \
+	  check-batcher-read-bad check-queues check-queues-write-clock-bad
 	$(MAKE) check-constraints check-bumps
 	$(PYTHON) scripts/open_item.py clocks $(MAKE) check-clocks
 	$(PYTHON) scripts/open_item.py scan $(MAKE) check-scan
@@ -536,3 +538,8 @@ signoff: layouts
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-drop || status=1; exit $$status
 open-item-bad: scripts/open_item.py
 	! $(PYTHON) scripts/open_item.py no_such_key false
+
+# UNIT TESTBENCHES
+include tests/batch_table/batch_table.mk
+include tests/batcher/batcher.mk
+include tests/queues/queues.mk
