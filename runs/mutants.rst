@@ -57,14 +57,17 @@ of the control mutants, the drop 93.3% and 90.0%. Lines were 100% covered and br
    drop survivor 112 (control): rau_batcher.sv:299: 'read_dest[1:0] == 2'(m / 4)' stuck at 1, in the logic of
      u_batcher.q_rd_en
 
-The drop's survivors 12, 21 and 104 are the base's 11, 20 and 105. Survivor 20 is the one above. Of the others,
-only what each mutant changes was read from the RTL; why the bench misses it was not analysed.
+The drop's survivors 12, 21 and 104 are the base's 11, 20 and 105. Survivor 20 is the one above. The others
+were traced in the mutated netlist of the base's run of commit 1e27204 (``mutants/mutated.v``), where each mutant
+is one gate:
 
-* Survivor 11 lets the pick of a free batch ID take one that is still reserved.
-* Survivor 105 stops the in-flight bits of IDs 160 to 175 from clearing.
-* Survivor 112 enables the read of every queue macro of a destination group in place of one column.
+* Survivor 11 inverts the reserved bit of batch ID 118 alone in the free ID search, so ID 118 is never offered
+  again. A reserved ID can't be offered from reset, since ID 118 is reserved only after it was offered.
+* Survivor 105 drops the clear of ID 169 alone (ID group 10), so its in-flight bits never clear.
+* Survivor 112 enables the read port of all sixteen queue macros on every batch read, where the right read enables
+  the four macros of the destination's group. The flits stay right and only the power grows.
 
-The testbench is locked, so no test was added for them; they are listed in the README.
+The testbench is locked, so the unit testbenches below were added for them.
 
 The RTL of commit a75aa84
 -------------------------
@@ -87,3 +90,44 @@ synchroniser of its own, and ``make check-csr-port-blind-bad`` (both uses of the
 of the port set to 0) fails with ``write of 0xa2 performed 0 times after the core reset`` and ``write of 0xa3
 acknowledged at edge 3 after the core reset's fall``. Sign-off's mutants are drawn against the locked
 testbench, so the survivor stays in its report.
+
+Unit testbenches of the survivors
+---------------------------------
+
+Four of the survivors stay in sign-off's reports, since its mutants are drawn against the locked testbench. Each
+now has a unit testbench in the own checks whose bad case makes the mutant in a copy of the RTL (``make
+own-checks``, commit aaa00f5; all seven targets took 1.7 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (base)
+     - target
+     - bad case fails with
+   * - 11
+     - ``check-batch-table-reserved-bad``
+     - ``batch_table: FAIL free in the cycle before but no ID offered, ID 118, cycle 851``
+   * - 105
+     - ``check-batch-table-group-clear-bad``
+     - ``batch_table: FAIL in-flight lookup of flit 0 reads 1, model 0, ID 169, cycle 1488``
+   * - 20
+     - ``check-queues-write-clock-bad``
+     - ``queues: FAIL cycle 131: queue 10 row 30 read in cycle 130, the cycle of its write, returns ...``
+   * - 112 (drop)
+     - ``check-batcher-read-bad``
+     - ``batcher: FAIL cycle 12: q_rd_en 0xffff enables macros outside the four of one queue group``
+
+The good runs give ``batch_table: PASS 26208 cycles, 4504 takes, 2181 one-flit and 2196 two-flit batches, 5868
+clears, 26170 lookups, 5 resets``, ``batcher: PASS 1738 flits (56 partial), 912 batches (826 of two flits), 1738
+reads, 978 CAS words, 5303 cycles`` and ``queues: PASS 27069 writes (5750 with late inputs), 32892 reads (2716 at
+the edge of their row's write), 3389 cycles``.
+
+Survivor 20 can't be seen at the block's ports in a simulation without delays: departure drives the queue's write
+inputs from rising-edge flops, so a falling-edge write stores the same word half a cycle early, and the batcher
+reads a word two edges after its write at the earliest. At the ports of the queues it is seen, in a read at the edge
+that writes the row (old word from the macro model) and in write inputs that change after the falling edge. The
+checks of the queue bench rest on the macro's simulation model for the old word on a same-row read, and the
+batcher bench's rule of four enabled macros per read is read from the queue layout in *Specification*, section
+Departure and destination queues. Not covered: the batcher bench sends no pad words and does not check the round
+robin order; in the batch table bench an ID that is reserved with flit 0 answered and flit 1 not yet sent occurs
+(990 cycles) but not for every ID.

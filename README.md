@@ -127,12 +127,15 @@ checks and power breakdowns (`runs/mends.rst`, `runs/power.rst`):
   check (`make equivalence EQUIV_STAGE=7_eco`) proves the final netlist equal to the RTL from reset, these
   registers included.
 - Surviving mutants, with the bars met: in both revisions the queue-macro write-clock pin (as at release
-  1.0), the batch table's free-ID pick with `!reserved[id]` inverted, the clear of ID group 10's
-  in-flight bit stuck at 0, and the port's core reset synchroniser output stuck at 0; in the drop also the
-  batcher's queue read enable with its destination compare stuck at 1 (`runs/mutants.rst`). The testbench
-  is locked, so no test was added there; the directed port testbench finds the reset mutant
-  (`make check-csr-port-blind-bad`, `runs/mends.rst`).
-- The register-port gap sweep and the module equivalence with release 1.0 are not yet in `make signoff`.
+  1.0), the free ID search's reserved bit of batch ID 118 inverted, the clear of ID 169's in-flight bits
+  dropped, and the port's core reset synchroniser output stuck at 0; in the drop also the batcher's queue
+  read enable with its destination compare stuck at 1 (`runs/mutants.rst`). The testbench is locked, so
+  they stay in sign-off's reports. Each has a unit testbench in the own checks whose bad case is the
+  mutant (`make check-csr-port-blind-bad`, `check-batch-table-reserved-bad`,
+  `check-batch-table-group-clear-bad`, `check-queues-write-clock-bad`, `check-batcher-read-bad`).
+- The register-port gap sweep and the module equivalence with release 1.0 run in `make signoff-base` from
+  commit 873c2f3, and no whole sign-off run has run them yet. Run alone on the RTL of commit cd2843e they
+  passed in 2 min.
 
 ## Closed
 
@@ -171,7 +174,8 @@ and the hand-off views (`make signoff-base`, `make signoff-drop` for one); by de
 the figures (`--record`), and `make signoff SIGNOFF_FLAGS=--release` makes the release run instead.
 `make power-run power-breakdown` runs sign-off's power check on the final layout and splits its figure
 (`runs/power.rst`). `make check-csr-port` and `make check-csr-port-gap` run the register port's
-directed testbenches, and `make gate-equivalence` compares the gated modules with release 1.0.
+directed testbenches, `make check-batch-table`, `check-batcher` and `check-queues` the unit testbenches
+of those units, and `make gate-equivalence` compares the gated modules with release 1.0.
 `scripts/hold_paths.py RUN` lists the worst hold paths of a sign-off run folder.
 `make views` builds the hand-off views of a
 revision (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode) under
