@@ -221,6 +221,26 @@ hold the worst of both corners, unless a cell says otherwise.
      - 0
      - 19,033 cells in sign-off
      - 108,864 synthesized, 128,570 placed
+   * - release 1.1: base, ``make layouts`` and ``make signoff-base SIGNOFF_FLAGS=--release`` from a clean
+       checkout of commit cd2843e, SIGNOFF PASS with ``--release`` (record 25 of 25)
+     - GDS, whole sign-off with ``--release``, own checks, views
+     - sign-off +13.7
+     - 0
+     - sign-off +5.7
+     - none
+     - 0
+     - 17,949 cells in sign-off
+     - 101,319 synthesized, 121,242 placed
+   * - release 1.1: drop, ``make signoff-drop SIGNOFF_FLAGS=--release`` in the same clone, SIGNOFF PASS with
+       ``--release`` (record 34 of 34)
+     - GDS, whole sign-off with ``--release``, own checks, views
+     - sign-off +6.6
+     - 0
+     - sign-off +3.1
+     - none
+     - 0
+     - 19,033 cells in sign-off
+     - 108,864 synthesized, 128,570 placed
 
 Run on the final grid (RTL of d100a64, flow of commit fc5569c): placed -6.1 ps (TNS -0.01 ns) with
 timing repair at placement, sign-off setup +23.1 ps and hold +8.1 ps on the routed layout, router DRC

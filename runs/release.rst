@@ -96,8 +96,124 @@ What the release leaves open
 Release 1.1
 ===========
 
-The release run of commit 531321c did not end, and the RTL has changed since (``runs/mends.rst``), so release 1.1
-will be a later commit. Commit 531321c held the RTL of commit c303e2f (clock gates and the register-port fix) and the flow
+Release 1.1 is commit cd2843e. ``make layouts`` and then ``make signoff-base SIGNOFF_FLAGS=--release JOBS=4``
+and ``make signoff-drop SIGNOFF_FLAGS=--release JOBS=4`` were run in a fresh clone of that commit, with
+``build/`` a link to an empty folder, on 27 December. These are the targets that ``make signoff
+SIGNOFF_FLAGS=--release`` runs one after the other. The drop's was started at 10:21, once the base's sign-off
+had passed its mutants, so that the two overlapped in the constraint audits, and with the drop first in line
+for the kernel's memory killer. The layouts took 7 min (08:51 to 08:58), the base's target 2 h 40 min (to
+11:38) and the drop's 3 h 36 min (10:21 to 13:57). Every target ended with exit status 0. The RTL is that of
+commit a75aa84 (the three mends of ``runs/mends.rst``) and the flow that of commit 1aa054c, with only comments
+of the constraints changed since. The record compared against is that of the ``--record`` runs of commit
+1e27204. A CI replica (``.ci/run`` of commit 74b4239) shared the machine from 09:05 to 09:38, during the base's
+sign-off.
+
+The clone had no lock folder beside it, so sign-off's lock check was not applicable in this run. The locked
+files were compared in the working checkout by ``signoff lock`` on the same day, with the locked files as in
+commit cd2843e: ``LOCK PASS``, 0 of 13 locked files missing or changed.
+
+The base
+--------
+
+``signoff run signoff/rau.toml -j 4 --release``: SIGNOFF PASS, 28 checks passed, record 25 of 25. Excerpt of
+the log:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1508 s
+   PASS  slack        42 of 42 items passed, 1543 s
+   PASS  rtl          7 of 7 items passed, 1762 s
+           note: not a full proof: 2 of 67689 compare points rest on 20000 random cycles (u_completion.cmpl_free_count[1], u_completion.cmpl_free_count[2])
+   PASS  ir           2 of 2 items passed, 2462 s
+   PASS  gatesim      20 of 20 items passed, 3353 s
+   PASS  drc          3 of 3 items passed, 4415 s
+   PASS  mutants      2 of 2 items passed, 4995 s
+   PASS  exceptions   3 of 3 items passed, 8816 s
+   PASS  clocks       16 of 16 items passed, 8816 s
+   PASS  constrained  19 of 19 items passed, 8817 s
+   PASS  sdc          23 of 23 items passed, 8819 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rau-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every figure of its report equals that of the ``--record`` run of commit 1e27204: setup +13.7 ps (func, SS), hold
++5.7 ps (FF), 299.38 mW of which 257.25 mW in the register files (an estimate), so 42.14 mW outside them against
+the goal of 45.0 mW, static drop VDD 1.77% and VSS 1.89%, 101,319 synthesized and 121,242 placed cells, 17,949
+um2 of cells, clock skew 37.8 ps and port skew 16.3 ps in sign-off's clocks check, mutants 90.0% (control
+95.0%), lines 100% and branches 99.1%. The surviving mutants are those of ``runs/mutants.rst`` (11, 19, 20, 105).
+
+The base's own checks in the same make run all passed: floorplan (51.9% of the rows, target 54% +-3), cell mix
+(SLVT 0.9% of 112,092 cells), constraints, bumps, clock tree (core_clk skew 38.6 ps, insertion 327.3 to 365.9 ps
+at SS; 208 gated branches, worst skew within one 15.0 ps), scan shift (24 chains, 20,716 flops), four-state reset
+(200 cycles, 15 control bits), the register port's directed test (166 transfers), and equivalence of the ECO
+netlist to the RTL (exit 0). Each bad case failed as it should. ``make views`` read all eleven views back
+(``check_views: PASS``), ``make views-bad`` failed on both of its cases, and the power breakdown gave 42.14 mW
+outside the register files. After both targets the clone's work tree was clean, so the power breakdowns wrote
+``runs/power_base.inc`` and ``runs/power_drop.inc`` exactly as committed.
+
+The drop
+--------
+
+``signoff run signoff/rau_drop.toml -j 4 --release``: SIGNOFF PASS, 29 checks passed, record 34 of 34. Excerpt of
+the log:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 436 s
+   PASS  bench        16 of 16 items passed, 1507 s
+   PASS  slack        42 of 42 items passed, 1562 s
+   PASS  rtl          7 of 7 items passed, 1632 s
+           note: not a full proof: 2 of 70560 compare points rest on 20000 random cycles (u_completion.cmpl_free_count[1], u_completion.cmpl_free_count[2])
+   PASS  power        4 of 4 items passed, 1722 s
+   PASS  ir           2 of 2 items passed, 2208 s
+   PASS  gatesim      24 of 24 items passed, 3854 s
+   PASS  drc          3 of 3 items passed, 4972 s
+   PASS  mutants      2 of 2 items passed, 5620 s
+   PASS  exceptions   3 of 3 items passed, 11901 s
+   PASS  clocks       16 of 16 items passed, 11901 s
+   PASS  constrained  19 of 19 items passed, 11901 s
+   PASS  sdc          23 of 23 items passed, 11903 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS rau-drop: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every figure of its report equals that of the ``--record`` run of commit 1e27204: setup +6.6 ps (func, SS), hold
++3.1 ps (FF), 303.75 mW of which 257.27 mW in the register files (an estimate), so 46.48 mW outside them against
+the goal of 48.9 mW, static drop VDD 1.77% and VSS 1.89%, 108,864 synthesized and 128,570 placed cells, 19,033
+um2 of cells, clock skew 29.2 ps and port skew 17.8 ps in sign-off's clocks check, mutants 90.0% (control
+90.0%), lines 100% and branches 99.2%. The surviving mutants are those of ``runs/mutants.rst`` (12, 20, 21, 104,
+112). The frozen check found ports, pins, pin order and outline unchanged from the base.
+
+The drop's own checks in the same make run all passed: floorplan (55.2% of the rows, target 58% +-3),
+equivalence of the ECO netlist to the RTL (exit 0), clock tree (core_clk skew 30.9 ps, insertion 374.0 to 404.9
+ps at SS; 213 gated branches, worst skew within one 13.8 ps), scan shift (24 chains, 21,673 flops), four-state
+reset (200 cycles, 15 control bits), identity of die, rows, pins, macros and grid with the base, and the growth
+goal's base count. The identity check failed on each of its three bad cases. ``make drop-views`` read all eleven
+views back (``check_views: PASS``), and ``make drop-views-bad`` failed on both of its cases. The power breakdown gave 46.48 mW outside the
+register files.
+
+What the release leaves open
+----------------------------
+
+* The register files' timing and power rest on their typical-only views and are estimates (sign-off's notes on
+  slack, power and ir say so).
+* The rtl check rests two bits of ``u_completion.cmpl_free_count`` on random cycles in both revisions, as at
+  release 1.0. The project's equivalence of the final netlist to the RTL covers them from reset.
+* Surviving mutants in sign-off's reports, with the bars met (``runs/mutants.rst``). Each is killed by a unit
+  testbench of a later commit.
+* Hold slack at the fast corner is small: +5.7 ps in the base and +3.1 ps in the drop.
+* The drop's placement utilisation is 55.2%, 1.2 points below release 1.0's.
+* The register port's gap sweep and the gated modules' equivalence with release 1.0 were not part of this
+  make run. Both passed when run alone on the same RTL in the working checkout on the same day (2 min for the
+  sweep, its release-1.0 case, the eight module proofs and the bad case), and ``make signoff-base`` runs them
+  from commit 873c2f3.
+
+
+The stopped release run of commit 531321c
+=========================================
+
+The release run of commit 531321c did not end, and the RTL changed after it (``runs/mends.rst``), so release 1.1
+is the later commit cd2843e (above). Commit 531321c held the RTL of commit c303e2f (clock gates and the register-port fix) and the flow
 of commit 1aa054c (scan chains in clock-tree order, tree buffers ahead of gates sized up). ``make signoff
 SIGNOFF_FLAGS=--release JOBS=4`` was run in a fresh clone of that commit, with ``build/`` a link to an empty
 folder, from 11:51:10 UTC on 26 December. It was stopped at 19:25 before it ended, so the release is not
@@ -293,8 +409,8 @@ record column would act on them; no flow change was made for this release.
 Cells by unit
 -------------
 
-The layout picture of the README (``runs/units_1.1.png``) and this table come from the base of this run,
-written by ``scripts/unit_cells.py`` and ``flow/units_picture.py`` as ``make units`` runs them, on the run's
+The layout picture of the README (``runs/units_1.1.png``) and this table come from the base of the
+``--record`` run of commit 1e27204, written by ``scripts/unit_cells.py`` and ``flow/units_picture.py`` as ``make units`` runs them, on the run's
 ``synth.v``, ``4_place.def`` and ``final.def``.
 
 .. include:: unit_cells_1.1.inc
@@ -308,7 +424,7 @@ What the run leaves open
 * Surviving mutants, with the bars met: the queue-macro write-clock pin (as at release 1.0), the batch table's
   free-ID pick and the clear of ID group 10's in-flight bit in both revisions, and a queue read enable of the
   batcher in the drop (``runs/mutants.rst``). The testbench is locked.
-* The drop's sign-off did not end (above), so release 1.1 is not declared.
+* The drop's sign-off did not end (above), so this run declared no release.
 * The base's hold slack at the fast corner is +0.3 ps (above).
 * The drop's placement utilisation is 55.1%, 1.3 points below release 1.0's.
 * Sign-off's drc ran its deck on 98 of the die's 486 windows, as it does for a die of this size.

@@ -5,21 +5,23 @@ scratchpads, ships them in batches over the cluster network, executes the atomic
 for its own scratchpad, and returns each lane's old value. ASAP7, 1.05 GHz, one flat level `rau`
 with 32 register-file macros, in two revisions: `base`, and `drop`, the final RTL drop with packed
 FP16x2 and BF16x2 add, built as an ECO on the base's floorplan. The specification is in `doc/`.
-**Release 1.0 is commit 080ea45.** Both revisions are signed off at that commit: one
-`make signoff SIGNOFF_FLAGS=--release JOBS=4` from a clean checkout rebuilt both to GDS,
-and `signoff run --release` gave SIGNOFF PASS on each (base 29 checks, record 24 of 24; drop 30 checks,
-record 33 of 33). Every own check, bad case and hand-off view of both passed in the same run, which
-ended with exit status 0 after 5 h 51 min (`runs/release.rst`).
+**Release 1.1 is commit cd2843e.** Both revisions are signed off at that commit: in a fresh clone,
+`make layouts` and the two targets that `make signoff SIGNOFF_FLAGS=--release JOBS=4` runs
+(`signoff-base`, `signoff-drop`) rebuilt both to GDS, and `signoff run --release` gave SIGNOFF PASS on
+each (base 28 checks, record 25 of 25; drop 29 checks, record 34 of 34). Every own check, bad case,
+hand-off view and power breakdown of both passed in the same runs, and every target ended with exit
+status 0 (`runs/release.rst`). Sign-off's lock check had no lock folder beside the clone and was not
+applicable; `signoff lock` in the working checkout passed. Its figures equal those of the `--record`
+runs of commit 1e27204 in the second table below. Release 1.1 brings the power recovery (clock gates on the register groups that load
+in few cycles, scan chains stitched in clock-tree order), the register port's exit after a one-cycle gap,
+and the three mends below.
 
-**Release 1.1 (power recovery) is not declared yet.** Its changes have landed: clock gates on the
-register groups that load in few cycles, scan chains stitched in clock-tree order, and a register-port
-fix. The release run of commit 531321c passed the base with `--release`, but the drop's constraint audit had
-not ended when that run was stopped (`runs/release.rst`). Three faults of the RTL have been mended since
-(below), so release 1.1 will be a later commit, and release 1.0 stays the released state. The next release
-run starts from a clean checkout of main and needs a machine to itself for about six hours.
+Release 1.0 is commit 080ea45, signed off by one `make signoff SIGNOFF_FLAGS=--release JOBS=4` from a
+clean checkout (base 29 checks, record 24 of 24; drop 30 checks, record 33 of 33; 5 h 51 min). Its
+figures are in the first table below.
 
-**State of commit 1e27204 (RTL of commit a75aa84).** Both revisions were laid out again from RTL to GDS and
-signed off by whole `--record` runs (`make signoff-base`, `make signoff-drop`): the base gave SIGNOFF PASS
+**The mends of release 1.1 (RTL of commit a75aa84).** Both revisions were laid out again from RTL to GDS and
+signed off by whole `--record` runs at commit 1e27204 (`make signoff-base`, `make signoff-drop`): the base gave SIGNOFF PASS
 with 28 checks, and the drop SIGNOFF PASS with 29 checks; the own checks, hand-off views and power
 breakdowns of both passed in the same runs. The figures in the second table below and in `runs/mends.rst`
 come from these runs. The three mends, each with a test that failed before it and passes after it:
@@ -88,12 +90,13 @@ release run compares against.
 The clock-tree row of the own check reads the tree with extracted wires at the slow corner, from
 late arrivals; sign-off's clocks row gives its own skew figure.
 
-The changes since release 1.0, measured by the whole `--record` sign-off runs of commit 1e27204 and their own
-checks and power breakdowns (`runs/mends.rst`, `runs/power.rst`):
+Release 1.1 against release 1.0. The 1.1 columns come from the whole `--record` sign-off runs of commit
+1e27204 and their own checks and power breakdowns (`runs/mends.rst`, `runs/power.rst`); the release run of
+commit cd2843e gave the same figures (`runs/release.rst`).
 
-| figure | base, 1.0 | base, 1e27204 | drop, 1.0 | drop, 1e27204 | run |
+| figure | base, 1.0 | base, 1.1 | drop, 1.0 | drop, 1.1 | run |
 |---|---|---|---|---|---|
-| verdict | PASS with `--release` | PASS, 28 checks | PASS with `--release` | PASS, 29 checks | whole sign-off |
+| verdict | PASS with `--release` | PASS, 28 checks; PASS with `--release` at cd2843e | PASS with `--release` | PASS, 29 checks; PASS with `--release` at cd2843e | whole sign-off |
 | power outside the register files (goal) | 52.95 mW | 42.14 mW (at most 45.0) | 57.48 mW | 46.48 mW (at most 48.9) | sign-off power |
 | power, total | 310.29 mW | 299.38 mW | 314.87 mW | 303.75 mW | sign-off power |
 | clock network (tree, gates, register clock pins) | 25.54 mW | 16.72 mW | 26.92 mW | 18.51 mW | `make power-breakdown` |
@@ -111,7 +114,6 @@ checks and power breakdowns (`runs/mends.rst`, `runs/power.rst`):
 
 ## Open
 
-- Release 1.1 is not declared: no release run has ended on the current RTL (above).
 - The drop's placement utilisation is 55.2% against 56.4% at release 1.0, more than the one point that
   the power work was to hold, because the clock gates replace the load-enable multiplexers of the gated
   registers. The own floorplan check (58% +-3 for the drop) passes.
@@ -134,11 +136,13 @@ checks and power breakdowns (`runs/mends.rst`, `runs/power.rst`):
   mutant (`make check-csr-port-blind-bad`, `check-batch-table-reserved-bad`,
   `check-batch-table-group-clear-bad`, `check-queues-write-clock-bad`, `check-batcher-read-bad`).
 - The register-port gap sweep and the module equivalence with release 1.0 run in `make signoff-base` from
-  commit 873c2f3, and no whole sign-off run has run them yet. Run alone on the RTL of commit cd2843e they
-  passed in 2 min.
+  commit 873c2f3, after release 1.1, and no whole sign-off run has run them yet. Run alone on the RTL of
+  commit cd2843e they passed in 2 min.
 
 ## Closed
 
+- Release 1.1: both revisions signed off with `--release` at commit cd2843e, with every own check, bad
+  case, hand-off view and power breakdown passing (`runs/release.rst`).
 - An entry open one cycle longer than `HOLD_TIME`, the register port's asynchronous view of the core reset
   and the removed invariant checks (above; `runs/mends.rst`). The documents now also settle: which stall
   counters stop while `ENABLE` is 0, the nearly-full rule in every cycle, the request credit return time for
@@ -156,9 +160,10 @@ checks and power breakdowns (`runs/mends.rst`, `runs/power.rst`):
   to its release-1.0 source with the gates read as load enables (all equal, 114 s; all equal again on the RTL
 of commit a75aa84, 113 s), and `make
   gate-equivalence-bad` finds a gate enable without one of its load conditions unequal (`runs/power.rst`).
-- CI (`.ci/run`, `make ci`) passed on a clean clone of commit ad079d8 (the RTL, tests and flow of this state)
-  with an empty HOME in 1,824 s (30 min 24 s), beside the drop's constraint audit of its sign-off run, and
-  on commit 7c68c4f in 1,786 s (29 min 46 s), beside the base's constraint audit of the release run. It ran 33 min 19 s at commit
+- CI (`.ci/run`, `make ci`) passed on a clean clone of commit 74b4239 (the unit testbenches in the own
+  checks) with an empty HOME in 1,982 s (33 min 2 s), beside the base's sign-off of the release run; on
+  commit ad079d8 in 1,824 s (30 min 24 s), beside the drop's constraint audit of its sign-off run; and
+  on commit 7c68c4f in 1,786 s (29 min 46 s), beside the base's constraint audit of the stopped release run of commit 531321c. It ran 33 min 19 s at commit
   02fabea, where the two revisions' mutant runs (530 and 589 s) ran one after the other; they now run side
   by side (544 and 642 s). The base's layout checks now end last: after the layouts (about 7 min) an early
   run of 377 s and a layout run of 983 s go one after the other. Running those two side by side would take
