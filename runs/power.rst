@@ -151,6 +151,11 @@ both revisions, in the order in which it landed. Power is outside the register f
      - **46.48**
      - +13.7 / +5.7
      - +6.6 / +3.1
+   * - release 1.1: release run of commit cd2843e (both whole sign-off runs with ``--release``)
+     - **42.14**
+     - **46.48**
+     - +13.7 / +5.7
+     - +6.6 / +3.1
 
 The register-port fix adds one flop, yet the base rose by 0.67 mW and the drop by 1.16 mW: synthesis of the
 changed RTL moved the whole netlist (the base went from 103,383 to 101,316 cells), and the layout with it.
@@ -166,16 +171,16 @@ The mends of commit a75aa84 add two flops and a decrement of ``HOLD_TIME`` to th
 cells in the base (100,938 to 101,319), and power outside the register files by +0.26 mW (base) and
 +0.63 mW (drop), within the milliwatt that such rebuilds move.
 
-Breakdown of the last row (``make power-breakdown`` on the power runs of the whole sign-off runs of commit
-1e27204):
+Breakdown of the last two rows (``make power-breakdown`` on the power runs of the whole sign-off runs of commit
+1e27204; the release run of commit cd2843e wrote both files again unchanged):
 
 .. include:: power_base.inc
 
 .. include:: power_drop.inc
 
-The release run of commit 531321c rebuilt both layouts from a clean checkout and gave the base the same power
-and slack figures as the ``--only`` runs, with its whole sign-off passing. The drop's power and slack checks
-passed in that run, but its sign-off had not ended, so its report with their figures was not written
-(``runs/release.rst``). The timing of the new gate enables was read only in sign-off's slack check of the final
+The release run of commit cd2843e rebuilt both layouts from a clean checkout and gave both revisions the same
+power and slack figures as the ``--record`` runs of commit 1e27204, with both whole sign-off runs passing
+(``runs/release.rst``). The earlier release run of commit 531321c gave the base the figures of its row, but the
+drop's sign-off had not ended. The timing of the new gate enables was read only in sign-off's slack check of the final
 layouts, not path by path. Glitch power is left out by sign-off's power check, and the register files' power is
 an estimate.

@@ -410,7 +410,8 @@ Cells by unit
 -------------
 
 The layout picture of the README (``runs/units_1.1.png``) and this table come from the base of the
-``--record`` run of commit 1e27204, written by ``scripts/unit_cells.py`` and ``flow/units_picture.py`` as ``make units`` runs them, on the run's
+``--record`` run of commit 1e27204, and ``make units`` on the base of release 1.1 (commit cd2843e) gave both
+again byte for byte. They are written by ``scripts/unit_cells.py`` and ``flow/units_picture.py`` as ``make units`` runs them, on the run's
 ``synth.v``, ``4_place.def`` and ``final.def``.
 
 .. include:: unit_cells_1.1.inc

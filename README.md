@@ -55,8 +55,9 @@ layout is left over: the flow's ECO stage runs in every build.
 
 ![cells by unit](runs/units_1.1.png)
 
-The base's final layout of commit 1e27204, cells coloured by unit (`make units`; table in
-`runs/unit_cells_1.1.inc`).
+The base's final layout of release 1.1, cells coloured by unit (`make units`; table in
+`runs/unit_cells_1.1.inc`). `make units` on the release run's layout of commit cd2843e gave the same
+picture and table, byte for byte, as on the layout of commit 1e27204.
 
 The table gives release 1.0's figures, from that release run of commit 080ea45 (base RTL of commit
 9bbfb43, the drop as that RTL with the patches of `eco/`). `runs/` holds the records.
