@@ -202,7 +202,7 @@ What the release leaves open
 * Surviving mutants in sign-off's reports, with the bars met (``runs/mutants.rst``). Each is killed by a unit
   testbench of a later commit.
 * Hold slack at the fast corner is small: +5.7 ps in the base and +3.1 ps in the drop.
-* The drop's placement utilisation is 55.2%, 1.2 points below release 1.0's.
+* Placement utilisation is 51.9% (base) and 55.2% (drop), each 1.2 points below release 1.0's.
 * The register port's gap sweep and the gated modules' equivalence with release 1.0 were not part of this
   make run. Both passed when run alone on the same RTL in the working checkout on the same day (2 min for the
   sweep, its release-1.0 case, the eight module proofs and the bad case), and ``make signoff-base`` runs them

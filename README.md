@@ -115,9 +115,10 @@ commit cd2843e gave the same figures (`runs/release.rst`).
 
 ## Open
 
-- The drop's placement utilisation is 55.2% against 56.4% at release 1.0, more than the one point that
-  the power work was to hold, because the clock gates replace the load-enable multiplexers of the gated
-  registers. The own floorplan check (58% +-3 for the drop) passes.
+- Placement utilisation is 51.9% in the base and 55.2% in the drop, against 53.1% and 56.4% at release
+  1.0: 1.2 points lower in each, more than the one point that the power work was to hold, because the
+  clock gates replace the load-enable multiplexers of the gated registers. The own floorplan checks (54%
+  +-3 for the base, 58% +-3 for the drop) pass.
 - Hold slack at the fast corner is small: +5.7 ps in the base and +3.1 ps in the drop in the runs of commit
   1e27204 (+0.3 ps in the base at commit 531321c). The worst hold paths end at register-file input pins with
   no buffer on the path, since the ECO stage repairs hold only where it is missed (`runs/release.rst`,
